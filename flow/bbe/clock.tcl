@@ -6,10 +6,78 @@ source [file join [file dirname [info script]] clock_buffers.tcl]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 
+# CLOCK GATES
+# A clock gate whose registers spread over the band gets a deep tree of its
+# own, and the builder then delays every other branch to match it. Each gate
+# with more than 24 registers is cloned once for each group of at most 24,
+# split by location, and every copy stands at the middle of its group. The
+# copies share the gate's clock, enable and test-enable nets. Every gate then
+# becomes an ICGx5 in LVT, which drives its 24 registers with no tree below
+# it, so a gated register sits only one cell deeper than a free one.
+set gate_limit 24
+proc split_sinks {sinks limit} {
+  if { [llength $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks { pin_x $iterm }]
+  set ys [lmap iterm $sinks { pin_y $iterm }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set keyed [lmap iterm $sinks x $xs y $ys { list [expr { $wide ? $x : $y }] $iterm }]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {sinks} {
+  set xs [lmap iterm $sinks { pin_x $iterm }]
+  set ys [lmap iterm $sinks { pin_y $iterm }]
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+               [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr { [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue] }
+}]
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $sinks] <= $gate_limit } {
+    continue
+  }
+  set groups [split_sinks $sinks $gate_limit]
+  lassign [centre_of [lindex $groups 0]] x y
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$copy"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$copy"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centre_of $group] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+detailed_placement
+utl::info FLW 924 "$clones clock gate copies added."
+
 # SINKS
-# The slices and the SRAMs come off the net until the top's tree is built.
-# clock_repair.tcl then gives the slices their own balanced tree and hangs
-# each SRAM ahead of its flops.
+# Everything comes off the net. The top's flops and gates are hung again
+# below. The slices and the SRAMs wait for clock_repair.tcl, which taps each
+# one from the finished tree: a slice ahead of the top's flops by its own
+# insertion, an SRAM ahead of its flops.
 set slice_pins {}
 set sram_pins {}
 set top_sinks {}
@@ -29,11 +97,12 @@ foreach iterm [$clock_net getITerms] {
 foreach iterm [concat $slice_pins $sram_pins $top_sinks] {
   $iterm disconnect
 }
+set slice_pins [lsort -command { apply {{a b} { expr { [pin_x $a] < [pin_x $b] ? -1 : 1 } }} } $slice_pins]
 
 # TRUNK
-# From the corner pin north along the west edge, then east along the band's
-# north side, halfway between the SRAMs and the slices, to the middle of the
-# slice row. Repeaters stand at most about 110 um apart.
+# From the corner pin north along the west edge into the channel between the
+# SRAM band and the slices, then east to the middle of the slice row.
+# Repeaters stand at most 80 um apart.
 set slice_bottom [tcl::mathfunc::min {*}[lmap iterm $slice_pins {
   ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin] }]]
 set sram_top [tcl::mathfunc::max {*}[lmap iterm $sram_pins {
@@ -44,8 +113,8 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set corner_x [ord::dbu_to_microns [$pin_box xCenter]]
 set corner_y [ord::dbu_to_microns [$pin_box yMax]]
 set slice_xs [lmap iterm $slice_pins { pin_x $iterm }]
-set middle_x [expr { ([tcl::mathfunc::min {*}$slice_xs] + [tcl::mathfunc::max {*}$slice_xs]) / 2 }]
-set east_steps [expr { int(ceil(($middle_x - $corner_x) / 110.0)) }]
+set middle_x [expr { ([lindex $slice_xs 0] + [lindex $slice_xs end]) / 2 }]
+set east_steps [expr { int(ceil(($middle_x - $corner_x) / 80.0)) }]
 
 set trunk_nets [list $clock_net]
 lappend trunk_nets [clock_buffer clock_trunk_0 $corner_x [expr { $corner_y + 1.0 }] [lindex $trunk_nets end]]
@@ -55,23 +124,59 @@ for {set step 1} {$step < $east_steps} {incr step} {
   lappend trunk_nets [clock_buffer clock_trunk_[expr { $step + 1 }] $x $trunk_y [lindex $trunk_nets end]]
 }
 
-# TOP TAP
-# Every flop and clock gate of the top hangs on one tap at the middle, so
-# that a register by the corner sees as much wire as a slice pin.
-set top_net [clock_buffer clock_top $middle_x $trunk_y [lindex $trunk_nets end]]
+# SPINE
+# A binary tree along the channel from the middle to one leaf under each
+# slice clock pin: a buffer at the middle of the leaves it feeds, three levels
+# for eight leaves. Every leaf sees the same buffers and the same wire.
+set leaf_nets {}
+proc spine {name xs input_net y} {
+  upvar leaf_nets leaf_nets
+  upvar trunk_nets trunk_nets
+  set x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
+  set net [clock_buffer $name $x $y $input_net]
+  if { [llength $xs] == 1 } {
+    lappend leaf_nets $net
+    return
+  }
+  lappend trunk_nets $net
+  set half [expr { [llength $xs] / 2 }]
+  spine ${name}_0 [lrange $xs 0 [expr { $half - 1 }]] $net $y
+  spine ${name}_1 [lrange $xs $half end] $net $y
+}
+spine clock_spine $slice_xs [lindex $trunk_nets end] $trunk_y
+
+# COLUMNS
+# Each leaf drives the top's flops and clock gates below its slice, so no
+# register of the band is more than half a slice pitch of wire from its leaf.
+# The tree builder fills each column from its leaf and balances the columns
+# and the gates.
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set slice_width [ord::dbu_to_microns [[[[lindex $slice_pins 0] getInst] getMaster] getWidth]]
+set pitch [expr { $slice_width + $::env(SLICE_CHANNEL) }]
+set column_sinks [lrepeat 8 0]
 foreach iterm $top_sinks {
-  $iterm connect $top_net
+  set index [expr { int(floor(([pin_x $iterm] - $core_left + $::env(SLICE_CHANNEL) / 2.0) / $pitch)) }]
+  set index [expr { min(max($index, 0), 7) }]
+  $iterm connect [lindex $leaf_nets $index]
+  lset column_sinks $index [expr { [lindex $column_sinks $index] + 1 }]
 }
 
 # The tree builder walks through special nets without buffering them, so the
-# trunk stays special until the tree is built. The builder then balances the
-# gated branches under the tap against the free flops, which it does not do
-# for nets named by -clk_nets. Its long-wire repair would split the trunk's
-# planned segments, so it is left out.
+# trunk and the spine above the leaves stay special until the tree is built.
+# Its long-wire repair would split the planned segments, so it is left out.
 foreach trunk_net $trunk_nets {
   $trunk_net setSpecial
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst swapMaster $strong_gate
+    [[$inst findITerm GCLK] getNet] setSpecial
+  }
+}
+detailed_placement
+set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels]
 
-utl::info FLW 920 "Clock trunk to x [format %.1f $middle_x] y [format %.1f $trunk_y],\
-  [llength $top_sinks] top sinks; [llength $slice_pins] slice and [llength $sram_pins] SRAM pins wait for the tree."
+utl::info FLW 920 "Clock trunk to x [format %.1f $middle_x] y [format %.1f $trunk_y], [llength $leaf_nets] leaves,\
+  top sinks by column: $column_sinks; [llength $slice_pins] slice and [llength $sram_pins] SRAM pins wait for the tree."

@@ -74,9 +74,9 @@ export PRE_CTS_TCL = $(BBE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(BBE_FLOW)/clock_repair.tcl
 export CLOCK_SDC = $(SDC_FILE)
 # The slice's own insertion at SS (ps), the mean over its flops in the routed
-# slice, which its timing views carry. Views written from the placed slice
-# have an ideal clock and would need 0.
-export SLICE_CLOCK_LATENCY = 170
+# slice (154 ps in its sign-off run). Each slice pin leads the top's mean flop
+# arrival by this figure.
+export SLICE_CLOCK_LATENCY = 154
 
 # ROUTING
 # Signals use M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above, which

@@ -44,7 +44,25 @@ set cov_names [concat cov_valid cov_ready cov_last [ports_of cov_data*]]
 spread_pins east_pool east M4 $cov_names $band_bottom $band_top
 
 # SCAN
-# The scan pins take the stretch of the south edge between the SRAM groups.
-set scan_names [concat scan_en [ports_of scan_in*] [ports_of scan_out*]]
+# The chain of slice i enters and leaves below that slice, so its scan_in and
+# scan_out cross only the band (a functional-mode budget of 470 ps outside and
+# 600 ps to the slice's first register). The top's own chains and scan_en take
+# the stretch of the south edge between the SRAM groups.
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "bbe_slice" } {
+    lappend slices [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set index 0
+foreach slice [lsort -integer -index 0 $slices] {
+  lassign $slice slice_left slice_right
+  set middle [expr { ($slice_left + $slice_right) / 2 }]
+  spread_pins south_pool south M5 [list "scan_in\[$index\]" "scan_out\[$index\]"] \
+    [expr { $middle - [microns 1.0] }] [expr { $middle + [microns 1.0] }]
+  incr index
+}
+set top_chains [lmap chain {8 9 10 11} { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
+set scan_names [concat scan_en {*}$top_chains]
 set scan_from [expr { [$die xMin] + [$die dx] * 2 / 5 }]
 spread_pins south_pool south M5 $scan_names $scan_from [expr { $scan_from + [microns 25.0] }]

@@ -23,14 +23,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The first synthesis gave 9645 cells and 1287 um2, and the scan flops add
-# 112 um2 (1536 flops at 0.073 um2 each). With 15%
-# growth to routing and about 30 um2 of taps, the routed slice needs 1640 um2,
-# so 58% asks for a core of 2830 um2. Width to height is 1:1.5, the flattest
-# allowed, which brings the top nearest 3:1. The core sits 1.08 um (4 rows)
-# inside the die.
-export DIE_AREA = 0 0 45.576 67.5
-export CORE_AREA = 1.08 1.08 44.496 66.42
+# The routed slice of the first full pass held 1,538 um2 of cells, taps and
+# clock tree (54.2% of a 2,837 um2 core), so 58% asks for a core of 2,651 um2.
+# The height stays at 65.34 um and the core narrows to 40.608 um (752 sites),
+# which takes the slice from 1:1.5 to 1:1.6, toward the 1:2 that the
+# floorplan asks for. The core sits 1.08 um (4 rows) inside the die.
+export DIE_AREA = 0 0 42.768 67.5
+export CORE_AREA = 1.08 1.08 41.688 66.42
 export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -56,7 +55,8 @@ export CLOCK_SDC = $(SDC_FILE)
 
 # ROUTING
 # Extraction reads the scan hops between the gated and the free clock branches
-# up to 5 ps worse at FF than the global route estimate. Hold is repaired at
-# global route with 15 ps, so that the 10 ps margin holds after routing.
+# 5.2 ps worse at FF than the global route estimate (15 ps at global route left
+# 9.8 ps at sign-off). Hold is repaired at global route with 16 ps, so that the
+# 10 ps margin holds after routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
-export ROUTE_HOLD_MARGIN = 15
+export ROUTE_HOLD_MARGIN = 16
