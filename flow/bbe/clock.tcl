@@ -148,8 +148,7 @@ spine clock_spine $slice_xs [lindex $trunk_nets end] $trunk_y
 # COLUMNS
 # Each leaf drives the top's flops and clock gates below its slice, so no
 # register of the band is more than half a slice pitch of wire from its leaf.
-# The tree builder fills each column from its leaf and balances the columns
-# and the gates.
+# The tree builder fills each column from its leaf.
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set slice_width [ord::dbu_to_microns [[[[lindex $slice_pins 0] getInst] getMaster] getWidth]]
@@ -176,7 +175,12 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels]
+# The builder builds each leaf's tree and the clk_cfg tree alone. It would
+# balance the gates as if their registers hung on their clock pins, since the
+# gated nets have no tree of their own, so clock_repair.tcl balances the
+# register groups instead.
+set clock_nets [concat [lmap net $leaf_nets { $net getName }] [[[$block findBTerm clk_cfg] getNet] getName]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $clock_nets]
 
 utl::info FLW 920 "Clock trunk to x [format %.1f $middle_x] y [format %.1f $trunk_y], [llength $leaf_nets] leaves,\
   top sinks by column: $column_sinks; [llength $slice_pins] slice and [llength $sram_pins] SRAM pins wait for the tree."

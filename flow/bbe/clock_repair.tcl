@@ -21,58 +21,82 @@ proc early_arrival {pin} {
   return [get_property $pin arrival_min_rise]
 }
 
-# BALANCE REPORT
-# The builder balances the columns and the gates.
-proc column_of {iterm} {
-  set inst [$iterm getInst]
-  while { ![string match clock_spine* [$inst getName]] } {
-    set input [$inst findITerm A]
-    if { $input eq "NULL" } {
-      set input [$inst findITerm CLK]
-    }
-    if { $input eq "NULL" } {
-      return -1
-    }
-    set driver [[$input getNet] getFirstOutput]
-    if { $driver eq "NULL" } {
-      return -1
-    }
-    set inst [$driver getInst]
+# REGISTER GROUPS
+# The registers are grouped by the cell that drives their clock pins (a leaf
+# buffer of a column's tree or a clock gate). Every group is brought up to the
+# latest group's mean arrival at SS by a chain of delay buffers of its own,
+# which keeps the other loads of its driver where they are.
+set top_clocks [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk_core -clock_pins] \
+  -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+
+proc register_groups {clocks} {
+  set groups [dict create]
+  foreach pin $clocks {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend groups [[$driver getInst] getName] $pin
   }
-  return [$inst getName]
+  return $groups
 }
 
-set arrivals [dict create]
-foreach pin [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk_core -clock_pins] \
-    -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  dict lappend arrivals [column_of [sta::sta_to_db_pin $pin]] [late_arrival $pin]
+proc delay_group {name pins count} {
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  set xs [lmap iterm $iterms { pin_x $iterm }]
+  set ys [lmap iterm $iterms { pin_y $iterm }]
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  set net [[lindex $iterms 0] getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [clock_buffer ${name}_$step $x $y $net $::clock_delay_master]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
-foreach leaf [lsort [dict keys $arrivals]] {
-  set values [dict get $arrivals $leaf]
-  utl::info FLW 921 "Flops below $leaf: [llength $values], SS arrival [format %.1f [tcl::mathfunc::min {*}$values]]\
-    to [format %.1f [tcl::mathfunc::max {*}$values]], mean [format %.1f [mean $values]] ps."
+
+proc group_means {groups} {
+  return [dict map {driver pins} $groups { mean [lmap pin $pins { late_arrival $pin }] }]
+}
+
+# One round pads every group that falls more than half a delay buffer short.
+proc balance_round {round clocks target} {
+  set groups [register_groups $clocks]
+  set padded 0
+  set index 0
+  dict for {driver mean} [group_means $groups] {
+    set count [expr { int(round(($target - $mean) / 18.0)) }]
+    if { $count > 0 } {
+      delay_group clock_balance_${round}_$index [dict get $groups $driver] $count
+      incr padded $count
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  return $padded
 }
 
 # TAPS
 # A slice or SRAM clock pin gets a buffer of its own beside the pin, which
 # keeps the pin's load and the wire to it off the flops' leaf nets. The buffer
-# hangs on the latest node within reach that leads the target by at least
-# that buffer and its wire (about 30 ps), and delay buffers make up the rest.
-# arrival is late_arrival (SS) or early_arrival (FF).
-proc tap_clock_pin {iterm name target arrival drivers reach} {
+# hangs on the node within reach whose arrival, plus that buffer (about
+# 30 ps) and the wire to the pin at wire_delay ps/um, comes latest without
+# passing the target, and delay buffers make up the rest. arrival is
+# late_arrival (SS) or early_arrival (FF).
+proc tap_clock_pin {iterm name target arrival drivers reach wire_delay} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set before {}
   set after {}
   foreach driver $drivers {
     lassign [$driver getAvgXY] found x y
-    if { abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $reach] } {
+    set distance [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+    if { $distance > $reach } {
       continue
     }
-    set driver_arrival [$arrival [get_pins [[$driver getInst] getName]/Y]]
-    if { $driver_arrival <= $target - 30.0 } {
-      lappend before [list $driver_arrival $driver]
+    set expected [expr { [$arrival [get_pins [[$driver getInst] getName]/Y]] + 30.0 + $wire_delay * $distance }]
+    if { $expected <= $target } {
+      lappend before [list $expected $driver]
     } else {
-      lappend after [list $driver_arrival $driver]
+      lappend after [list $expected $driver]
     }
   }
   if { [llength $before] > 0 } {
@@ -121,18 +145,26 @@ foreach inst [$block getInsts] {
 }
 
 # SLICE TAPS
-# A slice's flops should see the top's mean arrival, so its pin leads that
-# mean by the slice's own insertion at SS.
-set top_clocks [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk_core -clock_pins] \
-  -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-set slice_target [expr { [mean [lmap pin $top_clocks { late_arrival $pin }]] - $::env(SLICE_CLOCK_LATENCY) }]
+# A slice's flops should see the top's registers, which the balance below
+# brings to the latest group's mean, so its pin leads that mean by the
+# slice's own insertion at SS.
+set slice_target [expr { [tcl::mathfunc::max {*}[dict values [group_means [register_groups $top_clocks]]]] \
+  - $::env(SLICE_CLOCK_LATENCY) }]
 set index 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "bbe_slice" } {
-    tap_clock_pin [$inst findITerm clk_core] clock_slice_$index $slice_target late_arrival $trunk_drivers 150.0
+    tap_clock_pin [$inst findITerm clk_core] clock_slice_$index $slice_target late_arrival $trunk_drivers 150.0 0.45
     incr index
   }
 }
+
+# GROUP BALANCE
+# The slice taps load the spine, so the groups are balanced after them. Two
+# rounds bring every group to the latest one, and a third after the SRAM
+# taps makes up for their load on the tree.
+set balance_target [tcl::mathfunc::max {*}[dict values [group_means [register_groups $top_clocks]]]]
+set padded [balance_round 0 $top_clocks $balance_target]
+incr padded [balance_round 1 $top_clocks $balance_target]
 
 # SRAM TAPS
 # Each SRAM leads the mean of its own flops (those that drive its inputs and
@@ -160,9 +192,14 @@ foreach inst [$block getInsts] {
     }
   }
   set target [expr { [mean [lmap pin $flop_clocks { early_arrival $pin }]] - [dict get $advance [$master getName]] }]
-  tap_clock_pin [$inst findITerm clk] clock_sram_$index $target early_arrival $tree_drivers 80.0
+  tap_clock_pin [$inst findITerm clk] clock_sram_$index $target early_arrival $tree_drivers 80.0 0.25
   incr index
 }
+incr padded [balance_round 2 $top_clocks $balance_target]
+set arrivals [lmap pin $top_clocks { late_arrival $pin }]
+utl::info FLW 921 "[dict size [register_groups $top_clocks]] register groups balanced to\
+  [format %.1f $balance_target] ps at SS with $padded delay buffers: flops at\
+  [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps."
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only once the
