@@ -25,7 +25,9 @@ proc early_arrival {pin} {
 # The registers are grouped by the cell that drives their clock pins (a leaf
 # buffer of a column's tree or a clock gate). Every group is brought up to the
 # latest group's mean arrival at SS by a chain of delay buffers of its own,
-# which keeps the other loads of its driver where they are.
+# which keeps the other loads of its driver where they are. A gate's chain
+# goes ahead of its clock pin, so that the gate's clock comes as late as
+# possible for the enable path, which the first run missed by 76 ps.
 set top_clocks [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk_core -clock_pins] \
   -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 
@@ -40,6 +42,10 @@ proc register_groups {clocks} {
 
 proc delay_group {name pins count} {
   set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  set gate [[[lindex $iterms 0] getNet] getFirstOutput]
+  if { [string match ICG* [[[$gate getInst] getMaster] getName]] } {
+    set iterms [list [[$gate getInst] findITerm CLK]]
+  }
   set xs [lmap iterm $iterms { pin_x $iterm }]
   set ys [lmap iterm $iterms { pin_y $iterm }]
   set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
