@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The engine is a rectangle of 437 x 166 um (planned about 518 x 186 um). The eight slices stand in one
+The engine is a rectangle of 414 x 166 um (planned about 518 x 186 um). The eight slices stand in one
 row along the north edge in index order, slice 0 at the west end. A band of
 90 um along the south edge holds the nine SRAMs and the top's own logic. The
 trapezoid stream enters at the west edge and the coverage stream leaves at the
@@ -40,11 +40,29 @@ slice channels          macro origins on a 0.576 um grid        9.72 and 10.30 u
 ======================= ======================================= =====================
 
 The top falls short of 3:1 because the band is held at 90 um by the 84 um
-trapezoid SRAMs while the slice shrank to 1:1.5, the flattest shape allowed.
-Channels of 12 um would only reach 2.72:1. The placed slice reads 49.7%
-utilization before its clock tree and 54% after it in a trial, so the routed
-figure is expected near the 58% target. These figures come from the
-placement runs listed in runs/.
+trapezoid SRAMs while the slice shrank to 1:1.5. Channels of 12 um would only
+reach 2.72:1.
+
+The first routed slice on this outline held 1,538 um2 of cells, taps and
+clock tree, 54.2% of its core, against the 58% target. Its growth from
+placement to routing was smaller than the 15% assumed. The core was narrowed
+once more from that measured area, keeping its height:
+
+======================= ======================================= =====================
+item                    arithmetic                              figure
+======================= ======================================= =====================
+slice core at 58%       1,538 / 0.58                            2,651 um2
+slice core              40.608 (752 sites) x 65.34 um           2,653 um2
+slice die               core + 1.08 um a side                   42.77 x 67.50 um (1:1.6)
+top width               8 x 42.77 + 7 x 10 + 2 x 1.08           414.3 um
+top aspect              414.3 / 165.7                           2.50:1
+======================= ======================================= =====================
+
+The routed slice on the narrow core holds 1,579 um2 of cells, taps and clock
+tree, 59.5% of the core (slice utilization check), and the top moves 0.14
+further from 3:1. We keep the slice's utilization target over
+the top's aspect, which the requirements give only as "about 3:1". These
+figures come from the runs listed in runs/.
 
 Slice outline
 -------------
@@ -274,6 +292,36 @@ built from buffer delay shrinks there to about 0.54 x 50 = 27 ps, so the tap
 is set by its FF figure. At SS that is about 50 / 0.54 = 93 ps, which leaves
 941 - 30 - 93 - 55 = 763 ps on the paths into the SRAM inputs. The hold-buffer
 count in the run record shows where the tap ends up.
+
+As built
+~~~~~~~~
+
+The first tree hung every top register on one tap at the middle and left the
+balance to the tree builder. Clock gates with hundreds of registers spread
+over the band gave deep gated trees, and the builder delayed every other
+branch to match them, so the top's flops came out at about 630 ps mean at SS.
+The tree is now built in five steps (flow/bbe/clock.tcl and
+flow/bbe/clock_repair.tcl, the trials in runs/top_clock.rst):
+
+- Clock gates with more than 24 registers are cloned, one copy for each group
+  of at most 24 split by location, and every copy stands at the middle of its
+  group. All gates are ICGx5 in LVT and drive their registers directly.
+- A BUFx24 trunk runs from the corner pin north to the channel between the
+  band and the slices and along it to the middle, at most 80 um a segment.
+  A three-level spine in the channel ends in one leaf under each slice.
+- Each leaf takes the top's flops and gates below its slice. The builder
+  builds one tree per leaf and does not balance across them.
+- Slice pins are tapped from the trunk and the spine so that the slice's flops
+  (154 ps behind the pin) meet the top's. Then every register group, that is
+  the flops driven by one leaf buffer or one gate, gets a delay chain of its
+  own up to the latest group's mean, a gate's chain ahead of its clock pin.
+  The SRAMs are tapped next and a last round makes up for their load.
+- Timing repair follows, with the SDC read again for the port budgets.
+
+The groups end within about 45 ps of each other at SS. The cost is latency:
+the latest group sets the mean at about 594 ps at SS, so the latest flop
+stands near 625 ps, over the 600 ps limit before the derate is counted. The
+run records give the measured figures.
 
 Port budgets
 ------------

@@ -76,6 +76,28 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 beyond the stock markers
      - 55.5%
      - slice_route.rst
+   * - slice-route-3
+     - f2a7b3a
+     - bbe_slice
+     - GDS, extracted (narrow core)
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,579 um2 (59.5%)
+     - slice_route.rst
+   * - slice-signoff-2
+     - d8a2a16
+     - bbe_slice
+     - whole sign-off run, SIGNOFF PASS
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 59.5%
+     - slice_route.rst
    * - top-place-1
      - 5ac4255
      - bbe

@@ -7,15 +7,15 @@ bbe_slice,bench_deep4_cycles,8
 bbe_slice,bench_mixed_cycles,8
 bbe_slice,bench_odd_cycles,8
 bbe_slice,bench_row_cycles,8
-bbe_slice,cell_area_um2,1555.37
-bbe_slice,core_area_um2,2836.8
-bbe_slice,die_area_um2,3076.38
+bbe_slice,cell_area_um2,1561.33
+bbe_slice,core_area_um2,2653.33
+bbe_slice,die_area_um2,2886.84
 bbe_slice,excepted_endpoints,0
 bbe_slice,exceptions,1
-bbe_slice,hold_slack_ns,0.009809
+bbe_slice,hold_slack_ns,0.013058
 bbe_slice,period_ns,0.941
-bbe_slice,power_mw,3.59778
-bbe_slice,setup_slack_ns,0.023385
+bbe_slice,power_mw,3.64031
+bbe_slice,setup_slack_ns,0.020528
 bbe_slice,synth_cells,9537
 bbe_slice,timed_endpoints,7836
-bbe_slice,wire_length_um,49854.6
+bbe_slice,wire_length_um,50642.8

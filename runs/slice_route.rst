@@ -180,12 +180,47 @@ Views
 make slice-views wrote the abstract LEF and the SS, TT and FF Liberty from
 6_final.odb and its extracted SPEF, each in a session with one corner loaded.
 
+Narrow core
+-----------
+
+The routed slice held 1,538 um2 of cells, taps and clock tree, 54.2% of its
+core by the slice utilization check, against the 58% target, so the core
+was narrowed to 40.608 um (752 sites) at the same height: 2,653 um2, 1:1.6.
+Hold at global route was repaired with 16 ps in place of 15 ps, since the
+extracted FF hold came out 5.2 ps under the global route figure. The flow
+was run again from the floorplan at f2a7b3a with 6 threads (63 minutes,
+47 of them in detailed routing), and the whole sign-off run at d8a2a16,
+whose slice files are those of f2a7b3a, gave SIGNOFF PASS with runs/signoff.csv
+recorded:
+
+::
+
+    PASS  drc          3 of 3 items passed, 848 s
+    PASS  mutants      2 of 2 items passed, 864 s
+    SIGNOFF PASS bbe_slice: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==================================== ==================== ====================
+item                                 45.58 um slice       42.77 um slice
+==================================== ==================== ====================
+core                                 2,837 um2            2,653 um2
+utilization (slice check)            54.2%                59.5%
+setup, func, SS / TT / FF            +23.4 / +92.3 /      +20.5 / +92.0 /
+                                     +128.8 ps            +130.7 ps
+hold, SS / TT / FF                   +32.7 / +17.4 /      +36.3 / +21.6 /
+                                     +9.8 ps              +13.1 ps
+hold buffers (tree / global route)   not kept / 521       1,073 / 605
+mean clock arrival at SS             155.5 ps             153.9 ps
+clock skew                           16.9 ps              17.2 ps
+static IR drop                       0.30%                0.28%
+power in the top's workload          3.60 mW              3.64 mW
+router violations                    0                    0
+==================================== ==================== ====================
+
+The 16 ps repair margin brought FF hold to +13.1 ps, over the plan's 10 ps.
+
 Open
 ----
 
-- One scan hop has +9.8 ps of hold at FF, 0.2 ps under the 10 ps margin.
-  Flat timing reads block hold 4 to 6 ps worse, so it should still pass
-  there, and the flat run will show it.
 - The 15 ps repair margin at global route cost 521 hold buffers and 1.3
   points of utilization for 49 endpoints. A chain stitched by clock branch,
   or a hold repair after routing that routes only the new cells, is the

@@ -1,0 +1,105 @@
+Top clock tree, second design
+=============================
+
+The first pass's tree (top_route.rst) hung all 1,729 top sinks on one tap
+in the middle of the band and let the builder balance them. Its flops came
+out at 583 to 714 ps at SS with 131 ps of skew, and the latest SS arrival
+with the 5% derate read 938 ps in the clock-tree check. The tree was
+designed again on the first pass's placement (RTL at 0305318, the 45.6 um
+slice), in a scratch work area with the stage's timing repair left out, and
+then used for the frozen RTL's run.
+
+Causes
+------
+
+The clock paths of the latest flops (report_checks with the clock expanded)
+showed three causes.
+
+- Clock gates with hundreds of registers. The output row register (320
+  flops under u_out_buffer.u_row_gate) spreads from the slices' row pins to
+  the five output SRAMs, and its gated tree alone took 224 ps mean and
+  280 ps worst below the gate. The edge generator's data gate holds 1,002
+  flops, the scanner's bank gates 513, the pairing's entry gates 252 each.
+  The builder delays every other branch to the latest one, so these trees
+  set the insertion of the whole top.
+- The builder balances a gate as if its registers hung on the gate's clock
+  pin once the gated nets carry no tree of their own, and it placed the
+  slice pins by their Liberty view alone. Both left 100 to 130 ps of spread.
+- With the stock tree from the corner, the root buffer stood at the middle of
+  the sinks and the port's driving cell (BUFx4) drove the 200 um to it:
+  167 ps before the first buffer.
+
+::
+
+    clk_core (in)                          167.4  (stock tree, port to root buffer)
+    u_out_buffer.u_row_gate.u_cell/GCLK     32.6
+    clkbuf_1_0_1_u_out_buffer.row_clk/Y     33.2   fanout 11, 79 fF
+    clkbuf_leaf_14_u_out_buffer.row_clk/A   68.4   wire
+
+Design
+------
+
+flow/bbe/clock.tcl and flow/bbe/clock_repair.tcl now build the tree in five
+steps.
+
+1. Every clock gate with more than 24 registers is cloned, once for each
+   group of at most 24 split by location, and each copy stands at the middle
+   of its group with the gate's clock, enable and test-enable nets. All gates
+   become ICGx5 in LVT and drive their registers with no tree below them
+   (272 copies in the frozen RTL's run).
+2. A trunk of BUFx24 from the corner pin runs north and along the channel
+   between the band and the slices to its middle, at most 80 um a segment,
+   and a three-level spine in the channel ends in one leaf under each slice.
+3. Each leaf takes the flops and gates of the band below its slice, and the
+   builder builds one tree per leaf and the clk_cfg tree (-clk_nets), with
+   no balancing across them.
+4. Slice pins are tapped from the trunk and spine so that each slice's flops
+   meet the top's (pin ahead by the slice's 154 ps), then every register
+   group (the flops under one leaf buffer or one gate) gets a delay chain of
+   its own up to the latest group's mean. The SRAMs are tapped next, and a
+   last balancing round makes up for their load.
+5. Timing repair as before, after the SDC is read again.
+
+Trials
+------
+
+All on the first pass's placement, SS with the 5% derate as the flow reads
+it, flops of the top only (slices listed apart):
+
+================================================ ================ ================ ===========================
+tree                                             top flops SS     top flops FF     slices
+================================================ ================ ================ ===========================
+first pass: one tap, builder balances            583 / 631 / 714  333 / 360 / 431  pins 630 at SS
+stock builder from the corner, gates moved       564 / 630 / 695  306 / 358 / 413  pins 453 to 506
+spine, column taps, builder balances all         about 730        not read         flops about 730
+gates cloned to 48, trunk in BUFx24              about 660        not read         flops about 660
+gates cloned to 24 as ICGx5, sinks on leaves     558 to 644       not read         pins 431 to 568
+slices tapped after the tree                     489 / 560 / 622  290 / 331 / 364  pins 391 to 438
+per-leaf trees, register groups balanced         580 / 610 / 648  337 / 356 / 386  pins 436 to 467
+================================================ ================ ================ ===========================
+
+Figures are min / mean / max in ps from a session with one corner loaded
+(build scripts of the trial area, not committed). The last row's flow report
+read 570 to 615 ps, before the taps were moved ahead of the balance.
+
+Frozen RTL's run
+----------------
+
+On the frozen RTL's placement (the 42.8 um slice and the 414 um die):
+
+::
+
+    [INFO FLW-0924] 272 clock gate copies added.
+    [INFO FLW-0920] Clock trunk to x 207.1 y 91.0, 8 leaves, top sinks by column: 355 455 369 440 270 67 34 11; 8 slice and 9 SRAM pins wait for the tree.
+    [INFO FLW-0922] g_slice\[0\].u_slice at 448.9 ps (target 430.1 ps) from clock_spine_0_1 and 1 delay buffers.
+    [INFO FLW-0921] 518 register groups balanced to 594.0 ps at SS with 1295 delay buffers: flops at 579.2 to 624.9 ps.
+
+Open
+----
+
+- The latest flop arrives at about 625 ps at SS before the derate, so the
+  600 ps insertion limit is missed by about 5%. The latest groups are the
+  row register's and the pairing's gate copies, whose gate input comes after
+  four levels of their column's tree.
+- A slice tap's delay buffer is about 25 ps, so a pin can land up to 19 ps
+  after its target (slices 0 to 5 in the run above).
