@@ -11,6 +11,7 @@
     "rtl/bbe_pairing.sv",
     "rtl/bbe_repeater.sv",
     "rtl/bbe_scan_bank.sv",
+    "rtl/bbe_scan_list.sv",
     "rtl/bbe_scanner.sv",
     "rtl/bbe_sequencer.sv",
     "rtl/bbe_sequencer_config.sv",
@@ -61,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -36,6 +36,7 @@
       "rtl/bbe_pairing.sv",
       "rtl/bbe_repeater.sv",
       "rtl/bbe_scan_bank.sv",
+      "rtl/bbe_scan_list.sv",
       "rtl/bbe_scanner.sv",
       "rtl/bbe_sequencer.sv",
       "rtl/bbe_sequencer_config.sv",

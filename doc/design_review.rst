@@ -177,4 +177,83 @@ through the sign-off command, build/mutants2).
      - A valid flag per layer entry, which reads 0 when clear. The pair that
        carries bc_pair_first clears the other flags of its set (all four in a
        row without spans), and the sequencer sends it for every row.
-     - workload, programs, reset_core (pass)
+     - workload, programs, reset_core (pass); stripes, layer_sets part (the
+       case below as R2-1, passes)
+
+Second review
+-------------
+
+A second review of the plan found five more cases by reading the plan and the
+requirements. Each got a directed test in the testbench, which ran on the
+design as it stood before any fix. R2-1 had already been fixed as DR-17 and
+R2-3 was already built the way the review asks, but every case held for the
+plan. R2-6 was found by the directed tests of R2-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 34 7 25 12
+
+   * - item
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R2-1
+     - One-bit row tag brings back stale coverage
+     - As DR-17: a layer ends in row k and has no span in k+2 and k+4, whose
+       tag matches row k's again.
+     - serious
+     - Already fixed by the valid flags of DR-17.
+     - stripes, layer_sets part (passed before and after)
+   * - R2-2
+     - Loader drops trapezoids when a commit raises the layer count
+     - Tile A runs with 2 layers, a four-layer program is committed for
+       tile B, and B's layers 2 and 3 are dropped at load, because the
+       loader checks the layer count of a copy that B is not rasterized with.
+     - serious
+     - The loader stores every trapezoid. Each tile takes the newest
+       committed configuration when its row 0 starts, and the edge generator
+       drops and flags layers at or above that tile's layer count.
+     - commit_switch, commit_layer_count part (failed before, passes), limits
+   * - R2-3
+     - Configuration switch tied to a span pair that empty rows lack
+     - Tile B's first trapezoid starts in row 10, so rows 0 to 9 have no span
+       pair to switch on, and a wholly empty tile never switches.
+     - serious
+     - The switch happens at the start of row 0 of the next tile, with or
+       without spans, and every row of the tile uses that copy. The RTL
+       already switched at row 0's first record; the specification and the
+       model now say so.
+     - commit_switch, commit_without_spans part (passed before and after)
+   * - R2-4
+     - Fixed even and odd banks halve the row rate
+     - Rows 0 to 15 each start a trapezoid that reaches the tile's bottom at
+       an even index, so rows 17 to 63 hold 16 live entries in one bank and
+       take 16 cycles.
+     - serious
+     - A register list of 16 slots holds the entries that stay live past
+       their first row, so the banks read only newly started entries.
+     - scan_cost, bank_tile and rise tiles (16.00 and 10.38 cycles before,
+       8.00 after)
+   * - R2-5
+     - Entries ending on a row boundary are read a row too long
+     - 512 trapezoids in groups of 16, each two rows high. The plan clears an
+       entry in the row that holds its bottom, so every second row reads 32
+       entries.
+     - moderate
+     - The design cleared entries in their last row already, but an entry
+       picked in a row's last two cycles was read again in the next row
+       (9.00 cycles a row, 10 at most). Every bank read now takes a list
+       slot when it is picked and leaves its bitmap at once.
+     - scan_cost, group_tile (9.00 before, 8.00 after)
+   * - R2-6
+     - Odd span counts cost the pairing a drain cycle
+     - Rows with 4, 4, 4 and 3 spans per layer leave one single at the row's
+       end, which drained in a cycle of its own while the next row waited:
+       9 cycles a row.
+     - serious
+     - The row's last cycle sends its lowest leftover single in the free
+       place of the queue.
+     - scan_cost, odd15 and odd13 tiles (9.00 before, 8.00 after)
+

@@ -95,19 +95,29 @@ first tile after a core reset, start a new stripe.
 Input errors
 ~~~~~~~~~~~~
 
-These beats are accepted and dropped, and each sets a sticky error bit:
+These trapezoids are accepted on the port but never drawn, and each sets a
+sticky error bit:
 
 =========================== ================================================================ ===============
 case                        outcome                                                          status bit
 =========================== ================================================================ ===============
 513th and later trapezoid   dropped; the tile keeps its first 512 trapezoids                 ERR_OVERFLOW
-unsorted top                top below the last accepted trapezoid's top in the same tile      ERR_UNSORTED
-bad layer                   layer at or above the layer count (see Configuration timing)     ERR_LAYER
+unsorted top                top below the last stored trapezoid's top in the same tile        ERR_UNSORTED
+bad layer                   layer at or above the layer count of the configuration that the  ERR_LAYER
+                            tile is rasterized with (see Configuration timing)
 =========================== ================================================================ ===============
 
-When one beat has several faults, the checks apply in the order bad layer,
-overflow, unsorted, and only the first sets its bit. A dropped trapezoid does
-not change the reference top for the sort check.
+Overflow and sort are checked as the beat is accepted. When a beat fails both,
+only ERR_OVERFLOW is set. A dropped trapezoid does not change the reference
+top for the sort check.
+
+The layer is not checked on input, because the configuration of a tile is
+only fixed when the tile starts. A trapezoid with a bad layer is stored like
+any other, so it counts toward the 512 and becomes the reference top. It is
+dropped when its tile is rasterized, and ERR_LAYER is set before the tile's
+last beat leaves on ``cov_``, also for a trapezoid that covers no subrow.
+Layer codes 4 to 7 are above every layer count, so for them ERR_LAYER is set
+as soon as the trapezoid is stored.
 
 Coverage output
 ---------------
@@ -264,20 +274,22 @@ Configuration timing
 
 A committed set lands in the core's waiting copy, and a later commit replaces
 a waiting copy that has not yet become working. The waiting copy becomes the
-working copy at the first span pair of the next tile to start rasterizing, or
-at once when the core is idle (no tile loaded and no row in flight). All rows
-of a tile use the configuration that was working at that tile's first row,
-for their program, layer count and bias mode, even when their steps and bias
+working copy when the next tile starts its row 0, that is, when the engine
+begins to rasterize that row, whether or not the row holds any trapezoid. A
+wholly empty tile therefore switches too. A tile starts after its tile-end
+beat has been accepted and after the tile before it has rasterized its row
+63. A commit applies to a tile that is still loading, or loaded and waiting,
+when the commit completes (COMMIT_PENDING falls), however many of its beats
+were sent before.
+
+Every row of a tile uses the configuration that the tile started with, for
+its program, its layer count and its bias mode, even when its steps and bias
 run after the next tile has switched. So row 63 of a tile is biased with that
 tile's bias mode, over row 0 of the next tile combined under the next tile's
-program.
+program. Layers are checked against the same layer count.
 
-The loader checks each beat's layer against the layer count of the newest
-configuration in the core: the waiting copy if there is one, else the working
-copy. A test that changes the layer count therefore commits before sending the
-beats that depend on it, and sends them only once the tile before them has
-begun to leave on ``cov_`` (or the engine is idle), so that no loaded tile is
-still waiting to start.
+A commit that is still in flight while the next tile starts its row 0 goes
+either to that tile or to the tile after it, whole and never in part.
 
 Resets
 ------
@@ -325,9 +337,12 @@ output SRAM write and read in one cycle                  the write (a finished r
 commit while one is outstanding                          see the commit protocol
 commit while clk_core is in reset                        applied after the core reset ends
 configuration switch with rows of two tiles in flight    each row keeps the configuration of its own tile
+commit while the next tile loads or waits to start       that tile takes the commit for all its rows, and its
+                                                         layers are checked against it
+commit as the next tile starts its row 0                 that tile or the one after takes the whole set
 tile overflow                                            trapezoids after the 512th are dropped, ERR_OVERFLOW
 unsorted input                                           the trapezoid is dropped, ERR_UNSORTED
-layer at or above the layer count                        the trapezoid is dropped, ERR_LAYER
+layer at or above the layer count                        stored, dropped in rasterization, ERR_LAYER
 step count 0                                             the commit is refused, ERR_COMMIT
 reset in mid-traffic                                     see Resets
 trap_valid and cov_ready in the same cycle               independent; the order is free

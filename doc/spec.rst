@@ -23,8 +23,9 @@ unit           function                                      module
 ============== ============================================= =====================
 loader         input register, trapezoid SRAM writes,        bbe_loader
                row tables, input checks
-scanner        per-bank live bitmaps and find-next-set reads bbe_scanner
-edge generator four subrow edges per trapezoid               bbe_edge_gen
+scanner        per-bank live bitmaps, find-next-set reads    bbe_scanner
+               and a 16-entry register list
+edge generator four subrow edges per trapezoid, layer check  bbe_edge_gen
 layer pairing  holding registers and pair queue              bbe_pairing
 sequencer      row schedule, interlocks, working copies      bbe_sequencer
 repeater       broadcast register bank                       bbe_repeater
@@ -206,10 +207,20 @@ written into the loading pair of trapezoid SRAMs at consecutive indices, index
 loads while the other is rasterized. trap_ready is 0 while neither pair is
 free, and during a core reset.
 
+The loader checks each beat for overflow and sort order only. It has no
+layer check, because the configuration that a tile will run with is not known
+while the tile loads, so every trapezoid that passes both checks is stored and
+becomes the reference top. The layer is checked in the edge generator.
+
 Each SRAM word holds the beat in bits 103:0 and the trapezoid's last pixel
 row, ``(bottom - 1) >> 2`` limited to 63, in bits 109:104. Bit 110 is set
 when ``bottom <= top`` (a trapezoid that covers no subrow), and bits 127:111
 are 0.
+
+The scanner passes only layer bits 1:0 on, so layers 4 to 7, which are above
+every layer count, are handled here. The loader stores such a trapezoid with
+its bottom field at 0, so it is read once and draws nothing, and sets
+ERR_LAYER as it stores it.
 
 Each pair has a row table of 64 entries of 10 bits. Entry ``r`` holds the
 first index whose top subrow is greater than ``4r + 3``, which ends the
@@ -221,18 +232,44 @@ Scanner
 ~~~~~~~
 
 Each bank of the raster pair has its own address and a live bitmap of 256
-bits, set for every loaded entry when the pair becomes the raster pair. For
-row ``r`` each bank reads, one a cycle, its live entries below the row
-table's tail for row ``r``, found by a find-next-set. A row costs
-``max(live even entries, live odd entries)`` read cycles.
+bits, set for every loaded entry when the pair becomes the raster pair. Beside
+the banks, a register list of 16 slots holds entries that were read in an
+earlier row. A cycle has two read lanes. Lane ``b`` reads bank ``b`` while that
+bank has candidates for the row (its live entries below the row table's tail,
+found by a find-next-set), and reads the list otherwise, which gives the two
+lowest ready slots. SRAM and list read data are registered in the cycle after
+the read, and a stalled scanner keeps its read in a skid register. A row with
+``T`` live entries, of which ``E`` and ``O`` are read from the even and odd
+bank, costs ``max(E, O, ceil(T / 2))`` read cycles. A short row whose list
+entries still wait for their SRAM word can take up to two cycles more.
 
-An entry is cleared from its bitmap in its last row, or in its first if it
-covers no subrow. The clear is decided from the SRAM word's last-row field at
-the SRAM output and takes effect three cycles after the entry is picked. An
-entry picked in one of the last two cycles of a row can therefore be read once
-more at the start of the next row, where it gets both edges 0 and costs that
-row a cycle. SRAM read data is registered in the cycle after the read, and a
-stalled scanner keeps its read in a skid register.
+Every bank read before row 63 asks for a free slot in the cycle it is picked,
+because no entry continues past row 63. A granted entry leaves its bitmap at
+once and waits in its slot until its SRAM word reaches the data stage, three
+cycles later. The word's last-row field then frees the slot if the entry ends
+in that row (or covers no subrow), and otherwise fills it for the next rows. A
+list entry read in its last row frees its slot one cycle after the read, once
+its data has been read out. A read that was refused a slot leaves its bitmap
+when its word shows that it ends. If it continues, it takes a free slot at
+that point, provided its row is still being scanned. A new tile empties the
+list.
+
+We size the list at 16 slots. From the fourth cycle of a row on, the slots hold
+only entries that are live in that row, so with at most 16 live entries a slot
+is always free. A refusal can only happen in the first three cycles, while up
+to six slots still hold the previous row's last picks. Such a row has at least
+11 entries and lasts at least 6 cycles, so the refused entry takes a slot
+before the row ends. While no row has more than 16 live entries, the banks
+therefore read only newly started entries. These lie at consecutive indices
+and split between the banks within one, so a row of at most 16 entries takes
+at most 8 read cycles. With 8 slots the list can be full of entries that end in
+the current row while the row's continuing entries are refused, and a bank can
+then hold more than 8 entries of the next row. The cycle model
+(model/schedule.py) found such rows taking 9 cycles.
+
+Above 16 live entries, refused entries stay in their banks. An entry refused
+and picked in one of the last three cycles of a row can be read once more at
+the start of the next row, where it gets both edges 0.
 
 Edge generator
 ~~~~~~~~~~~~~~
@@ -244,17 +281,38 @@ all at full precision, then the shift, the sum with ``x`` and the clamp of the
 interface document. A subrow outside ``top`` to ``bottom - 1`` gets both edges
 0. Two trapezoids a cycle need four multipliers, pipelined over two stages.
 
+The edge generator is also where a tile switches configuration and where
+layers are checked, so both happen in item order:
+
+- The first item of row 0 of a tile that it takes from the scanner switches
+  the waiting configuration to working (see Configuration in clk_core). A row
+  without reads still has one item, so every tile switches, also an empty one.
+- In the next stage every trapezoid read is checked against the working layer
+  count, which by then belongs to the item's own tile. A trapezoid at or above
+  it loses its spans and sets ERR_LAYER. The same stage labels the item with
+  the working copy, and the label goes with its spans into the records.
+
 Layer pairing
 ~~~~~~~~~~~~~
 
 Each slice has one accumulate port, so both spans of a pair belong to one
 layer. A holding register per layer keeps an unpaired span, and a pair is
 issued when a second span of that layer arrives. Two pairs can complete in one
-cycle, so a queue of completed pairs sits ahead of the sequencer. At the end of
-a row the singles drain into the queue as pairs with an empty second span. The
-scanner and edge generator stall while the queue is full. The row's records
-reach the sequencer in order, and the last record of a row is marked. A row
-with no spans is sent as one record without a pair.
+cycle, so a queue of completed pairs sits ahead of the sequencer. The scanner
+and edge generator stall while the queue is full. The row's records reach the
+sequencer in order, and the last record of a row is marked. A row with no
+spans is sent as one record without a pair.
+
+The singles left at the end of a row are sent as pairs with one empty span. A
+row's last read cycle that completes fewer than two pairs sends the lowest
+single in the same cycle, taken from its holding register or from the span
+that made it. The other singles drain two a cycle in layer order, while the
+next row's spans wait. A row with ``N`` spans read two a cycle therefore
+enters the queue in ``ceil(N / 2) + ceil(L / 2)`` cycles, where ``L`` counts
+the singles that its last cycle does not take. With at most four spans a layer
+that is never more than 8 cycles, also for odd span counts such as 4, 4, 4, 3.
+Every record carries the copy label of its row, and drained singles keep the
+label of that row, not that of the next row's items already waiting.
 
 Sequencer
 ~~~~~~~~~
@@ -282,7 +340,7 @@ tile, because 64 mod 3 is 1. In slice cycles it keeps these rules:
 
 Steps of successive rows do not overlap. With 8 pairs and 8 steps the layer set
 of row ``k`` is busy for 16 cycles, two 8-cycle rows. A row slot lasts
-``max(pair cycles, bank read cycles, program steps)`` when no other rule holds
+``max(pair cycles, read cycles, program steps)`` when no other rule holds
 it, and the sustained workload row takes 8 cycles.
 
 The bias of row ``k`` uses ring index ``(k - 1) mod 3`` above and
@@ -320,11 +378,29 @@ strobe at 21, and row ``k + 1`` starts at 8.
 Configuration in clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit lands in the sequencer's waiting copy and becomes working at the
-first span pair of the next tile, or at once when the engine is idle. There
-are two working copies. Each row carries a one-bit tag that selects the copy
-working at its first record, for its program, layer count and bias mode,
-even when its steps and bias run after the switch.
+A commit lands in the waiting copy, which becomes working when the first
+item of a tile's row 0 enters the edge generator. That is before the tile's
+first trapezoid is checked, so the layer check and the sequencer always see
+the same copy for a row. An idle engine needs no earlier switch, because
+nothing reads the working copy before the next tile's row 0.
+
+There are two working copies of the program and bias mode, and a switch writes
+the one not in use. The sequencer writes it one cycle after the switch, from a
+register that holds the waiting copy of the switch cycle, so a commit that
+lands in that cycle waits for the next tile. The tile's first record reaches
+the sequencer at least four cycles later. Each row takes the copy label of its
+first record, and the sequencer keeps it per layer set for the row's steps and
+bias strobe. The copy that a switch overwrites belongs to the tile before
+last, and its last reader is the bias strobe of that tile's row 63, which
+follows the final step of the running tile's row 0. When the next tile's row 0
+enters the edge generator, fewer than eight rows of the running tile are still
+upstream of the sequencer (three edge generator stages and four queue entries,
+with at least one item and one record a row). The running tile's row 0 has
+finished its steps long before, and that strobe has been issued.
+
+The working layer count and the working copy index exist only once, in the
+edge generator beside its check, because rows are checked in order and only
+the tile being checked needs them.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -353,9 +429,9 @@ behind them:
 ================================= ==============================================
 item                              figure
 ================================= ==============================================
-slice outline                     45.58 x 67.50 um (1:1.5), core 2,837 um2, sized
+slice outline                     42.77 x 67.50 um (1:1.6), core 2,653 um2, sized
                                   for 58% routed utilization
-top outline                       436.8 x 165.7 um (2.64:1)
+top outline                       414.3 x 165.7 um (2.50:1)
 SRAM band                         90 um, set by the 84 um upright 256 x 128 SRAMs
 channels between slices           9.72 and 10.30 um, at most 12 um
 slice routing                     M1 to M6, supply on M6

@@ -210,8 +210,10 @@ def row_beats(row, last):
 class Engine:
     """Timeless model of bbe: configuration accesses and accepted beats in, coverage beats out.
 
-    Beats already finished stay in the output list across a core reset. The hardware
-    drops the ones it has not sent, so a bench that resets in mid-traffic compares a prefix.
+    A tile runs with the newest configuration committed before it starts, and it starts at
+    its tile-end beat unless the bench holds it. Beats already finished stay in the output
+    list across a core reset. The hardware drops the ones it has not sent, so a bench that
+    resets in mid-traffic compares a prefix. A held tile that has not started is dropped.
     """
 
     def __init__(self):
@@ -259,21 +261,38 @@ class Engine:
     # trapezoid stream
     def beat(self, data: int) -> None:
         data &= (1 << 128) - 1
-        if self._tile_configuration is None:
-            self._tile_configuration = self._newest
         if data & TILE_END_BIT:
-            self._finish_tile(bool(data & STRIPE_END_BIT))
+            self._loaded.append((self._trapezoids, bool(data & STRIPE_END_BIT)))
+            self._trapezoids = []
+            if not self._holding:
+                self.start_tiles()
             return
 
+        # The layer is checked when the tile starts, against the configuration it runs with.
         trap = decode_beat(data)
-        if trap.layer >= self._newest.layers:
-            self._core_errors |= STATUS_ERR_LAYER
-        elif len(self._trapezoids) >= TILE_CAPACITY:
+        if len(self._trapezoids) >= TILE_CAPACITY:
             self._core_errors |= STATUS_ERR_OVERFLOW
         elif self._trapezoids and trap.top < self._trapezoids[-1].top:
             self._core_errors |= STATUS_ERR_UNSORTED
         else:
             self._trapezoids.append(trap)
+
+    # tile start
+    def hold_tiles(self) -> None:
+        """Keeps loaded tiles from starting until start_tiles().
+
+        A tile normally starts at its tile-end beat. A bench that knows a loaded tile has not
+        yet reached its row 0 (the tile before it is still rasterizing) holds it, commits, and
+        then starts it, so that the tile takes that commit.
+        """
+        self._holding = True
+
+    def start_tiles(self) -> None:
+        """Starts every loaded tile in order, each with the newest committed configuration."""
+        self._holding = False
+        while self._loaded:
+            trapezoids, stripe_end = self._loaded.pop(0)
+            self._finish_tile(trapezoids, stripe_end)
 
     # resets
     def core_reset(self) -> None:
@@ -282,7 +301,8 @@ class Engine:
         self._core_errors = 0
         self._temporaries = [ZERO_ROW] * TEMPORARIES
         self._trapezoids = []
-        self._tile_configuration = None
+        self._loaded = []
+        self._holding = False
         self._waiting_tile = None
 
     def cfg_reset(self) -> None:
@@ -296,9 +316,12 @@ class Engine:
         self._output = []
         return beats
 
-    def _finish_tile(self, stripe_end):
-        configuration = self._tile_configuration
-        coverage = rasterize(self._trapezoids)
+    def _finish_tile(self, trapezoids, stripe_end):
+        configuration = self._newest
+        kept = [trap for trap in trapezoids if trap.layer < configuration.layers]
+        if len(kept) < len(trapezoids):
+            self._core_errors |= STATUS_ERR_LAYER
+        coverage = rasterize(kept)
         rows = []
         for row in range(TILE_ROWS):
             layer_rows = {layer: coverage[layer, row] for layer in range(LAYERS) if (layer, row) in coverage}
@@ -322,9 +345,6 @@ class Engine:
         else:
             self._waiting_tile = (configuration, rows)
 
-        self._trapezoids = []
-        self._tile_configuration = None
-
     def _emit(self, configuration, above, centre, below, last):
         self._output.extend(row_beats(bias(configuration, above, centre, below), last))
 
@@ -346,6 +366,23 @@ def _self_check():
     assert [last for _, last in beats].count(True) == 1 and beats[-1][1]
     assert all(pixel == COVERAGE_MAX for pixel in unpack_row(beats[:2]))
     assert engine.cfg_read(STATUS) == 0
+
+    # A layer above the count is stored, then dropped by the configuration its tile starts with.
+    engine.hold_tiles()
+    engine.beat(trapezoid(3, 0, 256, 0, EDGE_MAX, 0, 0))
+    engine.beat(tile_end(stripe_end=True))
+    assert engine.take_output() == [] and engine.cfg_read(STATUS) == 0
+    engine.cfg_write(CONTROL, control(1, 4))
+    engine.cfg_write(0, step(OR, 3, 3, 0))
+    engine.commit()
+    engine.start_tiles()
+    assert all(pixel == COVERAGE_MAX for pixel in unpack_row(engine.take_output()[:2]))
+    engine.cfg_write(CONTROL, control(1, 3))
+    engine.commit()
+    engine.beat(trapezoid(3, 0, 256, 0, EDGE_MAX, 0, 0))
+    engine.beat(tile_end(stripe_end=True))
+    assert not any(unpack_row(engine.take_output()[:2]))
+    assert engine.cfg_read(STATUS) == STATUS_CONFIGURED | STATUS_ERR_LAYER
     print("bbe_model self-check passed")
 
 

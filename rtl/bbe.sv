@@ -43,7 +43,10 @@ module bbe (
   );
 
   // FEEDER
-  logic [2:0]   layer_count;
+  logic         waiting_valid;
+  logic [2:0]   waiting_layers;
+  logic         working_copy;
+  logic         tile_enter;
   logic         rec_valid;
   logic         rec_ready;
   logic         rec_pair_valid;
@@ -53,6 +56,7 @@ module bbe (
   logic [5:0]   rec_row;
   logic         rec_stripe_first;
   logic         rec_stripe_end;
+  logic         rec_copy;
   logic         feeder_idle;
   logic [2:0]   error_sticky;
 
@@ -63,7 +67,10 @@ module bbe (
     .trap_valid       (trap_valid),
     .trap_ready       (trap_ready),
     .trap_data        (trap_data),
-    .layer_count      (layer_count),
+    .waiting_valid    (waiting_valid),
+    .waiting_layers   (waiting_layers),
+    .tile_enter       (tile_enter),
+    .copy             (working_copy),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec_pair_valid   (rec_pair_valid),
@@ -73,6 +80,7 @@ module bbe (
     .rec_row          (rec_row),
     .rec_stripe_first (rec_stripe_first),
     .rec_stripe_end   (rec_stripe_end),
+    .rec_copy         (rec_copy),
     .feeder_idle      (feeder_idle),
     .error_sticky     (error_sticky)
   );
@@ -118,8 +126,12 @@ module bbe (
     .rec_row            (rec_row),
     .rec_stripe_first   (rec_stripe_first),
     .rec_stripe_end     (rec_stripe_end),
+    .rec_copy           (rec_copy),
     .feeder_idle        (feeder_idle),
-    .layer_count        (layer_count),
+    .tile_enter         (tile_enter),
+    .copy               (working_copy),
+    .waiting_valid      (waiting_valid),
+    .waiting_layers     (waiting_layers),
     .commit_request     (commit_request),
     .commit_ack         (commit_ack),
     .held_program       (held_program),

@@ -11,6 +11,11 @@ module bbe_edge_gen (
   input  logic               item_stripe_end,
   input  logic [1:0]         item_read,
   input  logic [1:0][100:0]  item_trapezoid,
+  input  logic               waiting_valid,    // a committed configuration waits for the next tile
+  input  logic [2:0]         waiting_layers,
+  output logic               tile_enter,       // first item of a tile's row 0 taken
+  output logic               copy,             // working copy index
+  output logic               layer_drop,
   output logic               span_valid,
   output logic [5:0]         span_row,
   output logic               span_row_last,
@@ -19,6 +24,7 @@ module bbe_edge_gen (
   output logic [1:0]         span_active,
   output logic [1:0][1:0]    span_layer,
   output logic [1:0][119:0]  span_edges,
+  output logic               span_copy,
   output logic               ahead_valid,      // the stage before the span stage
   output logic               ahead_row_last,
   output logic [1:0]         ahead_active,
@@ -33,8 +39,10 @@ module bbe_edge_gen (
     logic            row_last;
     logic            stripe_first;
     logic            stripe_end;
+    logic [1:0]      read;
     logic [1:0]      active;
     logic [1:0][1:0] layer;
+    logic            copy;
   } tag_t;
 
   tag_t             item_tag;
@@ -42,10 +50,13 @@ module bbe_edge_gen (
   tag_t             product_tag;
   tag_t             base_tag;
   tag_t             span_tag;
+  tag_t             checked_tag;
+  logic             tile_open;        // a tile's row 0 has been taken
+  logic [2:0]       layer_count;      // working copy, 1 to 4
+  logic [1:0]       bad_layer;
 
   logic [1:0][8:0]  offset_next;
   logic [1:0][3:0]  covered_next;
-  logic [1:0][3:0][9:0] offset_subrow;  // s - top
   logic [1:0][8:0]  offset;
   logic [1:0][3:0]  covered;
   logic [1:0][16:0] position_left;
@@ -68,14 +79,51 @@ module bbe_edge_gen (
     item_tag.stripe_end = item_stripe_end;
     for (int b = 0; b < 2; b++) begin
       offset_next[b] = {1'b0, item_row, 2'b00} - {1'b0, item_trapezoid[b][9:2]};
-      for (int q = 0; q < 4; q++) begin
-        offset_subrow[b][q] = {offset_next[b][8], offset_next[b]} + 10'(q);
-        covered_next[b][q] = !offset_subrow[b][q][9] && {1'b0, item_row, 2'(q)} < item_trapezoid[b][18:10];
-      end
+      for (int q = 0; q < 4; q++)
+        covered_next[b][q] = {item_row, 2'(q)} >= item_trapezoid[b][9:2] && {1'b0, item_row, 2'(q)} < item_trapezoid[b][18:10];
+      item_tag.read[b] = item_read[b];
       item_tag.active[b] = item_read[b] && covered_next[b] != 4'd0;
       item_tag.layer[b] = item_trapezoid[b][1:0];
     end
+    item_tag.copy = 1'b0;             // labelled by the layer check
   end
+
+  // TILE START
+  // The working copy changes when a tile's first item of row 0 is taken, so
+  // that the next stage checks that item with its own tile's layer count.
+  // The sequencer copies the program and bias mode one cycle later.
+  assign tile_enter = advance && item_valid && !tile_open && item_row == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_open <= 1'b0;
+      layer_count <= 3'd1;
+      copy <= 1'b0;
+    end else begin
+      if (tile_enter)
+        tile_open <= 1'b1;
+      else if (advance && item_valid && item_row_last && item_row == 6'd63)
+        tile_open <= 1'b0;
+      if (tile_enter && waiting_valid) begin
+        layer_count <= waiting_layers;
+        copy <= !copy;
+      end
+    end
+  end
+
+  // LAYER CHECK
+  // Spans of a layer at or above the count are dropped. Every trapezoid is
+  // read at least once, so each one with a bad layer raises the error.
+  always_comb begin
+    checked_tag = offset_tag;
+    for (int b = 0; b < 2; b++) begin
+      bad_layer[b] = {1'b0, offset_tag.layer[b]} >= layer_count;
+      checked_tag.active[b] = offset_tag.active[b] && !bad_layer[b];
+    end
+    checked_tag.copy = copy;
+  end
+
+  assign layer_drop = advance && offset_tag.valid && (offset_tag.read & bad_layer) != 2'b00;
 
   // PIPELINE CLOCKS
   // Only the tag valid bits are reset, and the tag gate opens in reset
@@ -97,7 +145,7 @@ module bbe_edge_gen (
 
   always_ff @(posedge tag_clk) begin
     offset_tag <= item_tag;
-    product_tag <= offset_tag;
+    product_tag <= checked_tag;
     base_tag <= product_tag;
     span_tag <= base_tag;
     if (!rst_n) begin
@@ -157,6 +205,7 @@ module bbe_edge_gen (
   assign span_stripe_end = span_tag.stripe_end;
   assign span_active = span_tag.active;
   assign span_layer = span_tag.layer;
+  assign span_copy = span_tag.copy;
 
   assign ahead_valid = base_tag.valid;
   assign ahead_row_last = base_tag.row_last;

@@ -6,7 +6,10 @@ module bbe_feeder (
   input  logic          trap_valid,
   output logic          trap_ready,
   input  logic [127:0]  trap_data,
-  input  logic [2:0]    layer_count,
+  input  logic          waiting_valid,    // a committed configuration waits for the next tile
+  input  logic [2:0]    waiting_layers,
+  output logic          tile_enter,       // a tile starts its row 0
+  output logic          copy,             // working copy index
   output logic          rec_valid,
   input  logic          rec_ready,
   output logic          rec_pair_valid,
@@ -16,6 +19,7 @@ module bbe_feeder (
   output logic [5:0]    rec_row,
   output logic          rec_stripe_first,
   output logic          rec_stripe_end,
+  output logic          rec_copy,
   output logic          feeder_idle,
   output logic [2:0]    error_sticky
 );
@@ -59,6 +63,8 @@ module bbe_feeder (
   logic [1:0]             span_active;
   logic [1:0][1:0]        span_layer;
   logic [1:0][119:0]      span_edges;
+  logic                   span_copy;
+  logic                   layer_drop;
   logic                   ahead_valid;
   logic                   ahead_row_last;
   logic [1:0]             ahead_active;
@@ -73,7 +79,7 @@ module bbe_feeder (
     .trap_valid        (trap_valid),
     .trap_ready        (trap_ready),
     .trap_data         (trap_data),
-    .layer_count       (layer_count),
+    .layer_drop        (layer_drop),
     .write_enable      (write_enable),
     .write_bank        (write_bank),
     .write_address     (write_address),
@@ -161,6 +167,11 @@ module bbe_feeder (
     .item_stripe_end   (item_stripe_end),
     .item_read         (item_read),
     .item_trapezoid    (item_trapezoid),
+    .waiting_valid     (waiting_valid),
+    .waiting_layers    (waiting_layers),
+    .tile_enter        (tile_enter),
+    .copy              (copy),
+    .layer_drop        (layer_drop),
     .span_valid        (span_valid),
     .span_row          (span_row),
     .span_row_last     (span_row_last),
@@ -169,6 +180,7 @@ module bbe_feeder (
     .span_active       (span_active),
     .span_layer        (span_layer),
     .span_edges        (span_edges),
+    .span_copy         (span_copy),
     .ahead_valid       (ahead_valid),
     .ahead_row_last    (ahead_row_last),
     .ahead_active      (ahead_active),
@@ -189,6 +201,7 @@ module bbe_feeder (
     .span_active       (span_active),
     .span_layer        (span_layer),
     .span_edges        (span_edges),
+    .span_copy         (span_copy),
     .ahead_valid       (ahead_valid),
     .ahead_row_last    (ahead_row_last),
     .ahead_active      (ahead_active),
@@ -202,6 +215,7 @@ module bbe_feeder (
     .rec_row           (rec_row),
     .rec_stripe_first  (rec_stripe_first),
     .rec_stripe_end    (rec_stripe_end),
+    .rec_copy          (rec_copy),
     .busy              (pairing_busy)
   );
 

@@ -6,7 +6,7 @@ module bbe_loader (
   input  logic         trap_valid,
   output logic         trap_ready,
   input  logic [127:0] trap_data,
-  input  logic [2:0]   layer_count,
+  input  logic         layer_drop,          // a trapezoid read for rasterization had a bad layer
   output logic         write_enable,
   output logic         write_bank,
   output logic [7:0]   write_address,
@@ -36,13 +36,13 @@ module bbe_loader (
   logic [63:0]  table_write;
 
   logic         beat_end;
-  logic [2:0]   beat_layer;
   logic [7:0]   beat_top;
   logic [8:0]   beat_bottom;
+  logic         high_layer;
+  logic [8:0]   stored_bottom;
   logic [8:0]   last_subrow;
   logic [5:0]   last_row;
   logic         covers_nothing;
-  logic         bad_layer;
   logic         overflow;
   logic         unsorted;
   logic         take;
@@ -70,26 +70,31 @@ module bbe_loader (
   end
 
   // CHECKS
+  // Layers are checked downstream against the tile's own configuration, so
+  // a beat with any layer is stored and counts toward the 512 and the sort.
   assign beat_end = beat[0];
-  assign beat_layer = beat[4:2];
   assign beat_top = beat[12:5];
   assign beat_bottom = beat[21:13];
 
-  assign bad_layer = beat_layer >= layer_count;
-  assign overflow = !bad_layer && count[9];
-  assign unsorted = !bad_layer && !count[9] && beat_top < last_top;
-  assign take = beat_valid && !beat_end && !bad_layer && !count[9] && beat_top >= last_top;
+  assign overflow = count[9];
+  assign unsorted = !count[9] && beat_top < last_top;
+  assign take = beat_valid && !beat_end && !count[9] && beat_top >= last_top;
   assign tile_end = beat_valid && beat_end;
+
+  // Layers 4 to 7 lie above every layer count, and the scanner passes only
+  // layer bits 1:0 on. They are stored with bottom 0, which draws nothing,
+  // and raise the error here.
+  assign high_layer = beat[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_sticky <= 3'b000;
-    end else if (beat_valid && !beat_end) begin
-      if (bad_layer)
+    end else begin
+      if (layer_drop || (take && high_layer))
         error_sticky[2] <= 1'b1;
-      if (unsorted)
+      if (beat_valid && !beat_end && unsorted)
         error_sticky[1] <= 1'b1;
-      if (overflow)
+      if (beat_valid && !beat_end && overflow)
         error_sticky[0] <= 1'b1;
     end
   end
@@ -98,15 +103,16 @@ module bbe_loader (
   // Stored beside the beat so that the scanner can clear an ending entry
   // with a short compare at the SRAM output. Bottoms past subrow 256 end in
   // row 63.
-  assign last_subrow = beat_bottom - 9'd1;
+  assign stored_bottom = high_layer ? 9'd0 : beat_bottom;
+  assign last_subrow = stored_bottom - 9'd1;
   assign last_row = last_subrow[8] ? 6'd63 : last_subrow[7:2];
-  assign covers_nothing = beat_bottom <= {1'b0, beat_top};
+  assign covers_nothing = stored_bottom <= {1'b0, beat_top};
 
   // SRAM WRITE
   assign write_enable = take;
   assign write_bank = count[0];
   assign write_address = count[8:1];
-  assign write_data = {covers_nothing, last_row, beat};
+  assign write_data = {covers_nothing, last_row, beat[103:22], stored_bottom, beat[12:0]};
 
   // LOADING TILE
   always_ff @(posedge clk) begin

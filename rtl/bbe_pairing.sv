@@ -12,6 +12,7 @@ module bbe_pairing (
   input  logic [1:0]         span_active,
   input  logic [1:0][1:0]    span_layer,
   input  logic [1:0][119:0]  span_edges,
+  input  logic               span_copy,
   input  logic               ahead_valid,
   input  logic               ahead_row_last,
   input  logic [1:0]         ahead_active,
@@ -25,12 +26,14 @@ module bbe_pairing (
   output logic [5:0]         rec_row,
   output logic               rec_stripe_first,
   output logic               rec_stripe_end,
+  output logic               rec_copy,
   output logic               busy
 );
 
   localparam int Depth = 4;
 
   typedef struct packed {
+    logic         copy;
     logic         stripe_end;
     logic         stripe_first;
     logic [5:0]   row;
@@ -46,6 +49,7 @@ module bbe_pairing (
   logic [5:0]         drain_row;
   logic               drain_stripe_first;
   logic               drain_stripe_end;
+  logic               drain_copy;
   label_t [Depth-1:0] queue_label;
   logic [Depth-1:0][239:0] queue_edges;   // entries 0 and 2 form bank 0
   logic [1:0]         write_pointer;
@@ -59,6 +63,12 @@ module bbe_pairing (
   logic [3:0]         hold_after;
   logic               row_end;
   logic               filler;
+  logic               paired;
+  logic [1:0]         single_layer;
+  logic               take_single;      // the row's last cycle also sends one single
+  logic [3:0]         taken;
+  logic               single_from_a;
+  logic               single_from_b;
   logic               take_span_a;      // span a is the first span of b's pair
   logic [1:0]         drain_first;
   logic [1:0]         drain_second;
@@ -85,6 +95,7 @@ module bbe_pairing (
   logic               look_pair_a;
   logic               look_pair_b;
   logic [3:0]         look_hold_after;
+  logic               look_extra;
   logic [2:0]         look_pushes;
 
   // Pairs completed by spans a then b against the holding registers
@@ -106,13 +117,35 @@ module bbe_pairing (
   assign consume = span_valid && advance;
   assign {pair_a, pair_b, hold_after} = match(hold_valid, span_active, span_layer);
   assign row_end = consume && span_row_last;
-  assign filler = row_end && hold_after == 4'd0 && !pair_a && !pair_b;
+  assign paired = pair_a || pair_b;
+  assign filler = row_end && hold_after == 4'd0 && !paired;
 
   assign take_span_a = span_active[0] && !pair_a && span_layer[0] == span_layer[1];
 
+  // ROW END SINGLE
+  // A row's last cycle that completes fewer than two pairs sends its lowest
+  // single in the free queue place. With an odd span count this leaves no
+  // drain cycle, which would otherwise hold the next row's spans.
+  always_comb begin
+    single_layer = 2'd0;
+    for (int l = 3; l >= 0; l--) begin
+      if (hold_after[l])
+        single_layer = 2'(l);
+    end
+  end
+
+  assign take_single = row_end && !(pair_a && pair_b) && hold_after != 4'd0;
+  assign taken = take_single ? 4'(1) << single_layer : 4'd0;
+  assign single_from_a = span_active[0] && !pair_a && span_layer[0] == single_layer;
+
+  // Span b is matched last, so a single left in its layer is its own.
+  assign single_from_b = span_active[1] && span_layer[1] == single_layer;
+
   // DRAIN
-  // Singles left at a row end leave as pairs with an empty second span, two
-  // a cycle in layer order, while the spans of the next row wait.
+  // Singles still left at a row end leave as pairs with an empty second span,
+  // two a cycle in layer order, while the spans of the next row wait. They keep
+  // their own row's labels, because the waiting span stage may already hold
+  // the next tile.
   always_comb begin
     drain_first = 2'd0;
     for (int l = 3; l >= 0; l--) begin
@@ -151,6 +184,7 @@ module bbe_pairing (
         push[k].row = drain_row;
         push[k].stripe_first = drain_stripe_first;
         push[k].stripe_end = drain_stripe_end;
+        push[k].copy = drain_copy;
       end
       if ((hold_valid & ~drained) == 4'd0) begin
         if (drain_two)
@@ -168,7 +202,11 @@ module bbe_pairing (
         push[0].pair_valid = 1'b1;
         push[0].layer = span_layer[1];
       end
-      push_count = 2'(pair_a) + 2'(pair_b);
+      push_count = 2'(pair_a) + 2'(pair_b) + 2'(take_single);
+      if (take_single) begin
+        push[paired].pair_valid = 1'b1;
+        push[paired].layer = single_layer;
+      end
       // A row whose last cycle makes no record still needs its marker: an
       // empty record if the row had none, else a zero pair on layer 0.
       if (filler) begin
@@ -180,8 +218,9 @@ module bbe_pairing (
         push[k].row = span_row;
         push[k].stripe_first = span_stripe_first;
         push[k].stripe_end = span_stripe_end;
+        push[k].copy = span_copy;
       end
-      if (row_end && hold_after == 4'd0) begin
+      if (row_end && (hold_after & ~taken) == 4'd0) begin
         if (push_count == 2'd2)
           push[1].row_last = 1'b1;
         else
@@ -196,7 +235,7 @@ module bbe_pairing (
     if (drain_go)
       next_hold = hold_valid & ~drained;
     else if (consume)
-      next_hold = hold_after;
+      next_hold = hold_after & ~taken;
   end
 
   always_ff @(posedge clk) begin
@@ -229,7 +268,7 @@ module bbe_pairing (
     assign hold_edges[l] = edges;
   end
 
-  assign next_draining = draining ? (!drain_go || next_hold != 4'd0) : (row_end && hold_after != 4'd0);
+  assign next_draining = draining ? (!drain_go || next_hold != 4'd0) : (row_end && next_hold != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,6 +294,7 @@ module bbe_pairing (
     drain_row <= span_row;
     drain_stripe_first <= span_stripe_first;
     drain_stripe_end <= span_stripe_end;
+    drain_copy <= span_copy;
   end
 
   // QUEUE
@@ -278,23 +318,31 @@ module bbe_pairing (
   // Entries alternate between two banks, so the first record of a cycle goes
   // to the bank of the write pointer and the second one to the other bank.
   // Each bank selects its edges one-hot from the spans and holding registers.
+  // A single taken at a row end from this cycle's spans uses the upper half,
+  // which only the spans feed, and leaves the lower half empty.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic second;
       logic record_a;
+      logic record_b;
+      logic record_single;
       second = write_pointer[0] != 1'(k);
       record_a = !second && pair_a;
+      record_single = take_single && second == paired;
+      record_b = !drain_go && !filler && !record_a && !record_single;
       bank_label[k] = second ? push[1] : push[0];
-      upper_a[k] = !drain_go && record_a;
-      upper_b[k] = !drain_go && !filler && !record_a;
-      lower_a[k] = upper_b[k] && take_span_a;
+      upper_a[k] = !drain_go && record_a || record_single && single_from_a;
+      upper_b[k] = record_b || record_single && single_from_b;
+      lower_a[k] = record_b && take_span_a;
       lower_hold[k] = 4'd0;
       if (drain_go)
         lower_hold[k][second ? drain_second : drain_first] = 1'b1;
       else if (record_a)
         lower_hold[k][span_layer[0]] = 1'b1;
-      else if (upper_b[k] && !take_span_a)
+      else if (record_b && !take_span_a)
         lower_hold[k][span_layer[1]] = 1'b1;
+      else if (record_single && !single_from_a && !single_from_b)
+        lower_hold[k][single_layer] = 1'b1;
     end
   end
 
@@ -340,6 +388,7 @@ module bbe_pairing (
   assign rec_row = queue_label[read_pointer].row;
   assign rec_stripe_first = queue_label[read_pointer].stripe_first;
   assign rec_stripe_end = queue_label[read_pointer].stripe_end;
+  assign rec_copy = queue_label[read_pointer].copy;
 
   // STALL LOOK-AHEAD
   // advance is registered: it holds the pipeline in the next cycle when the
@@ -351,9 +400,8 @@ module bbe_pairing (
     look_active = advance ? ahead_active : span_active;
     look_layer = advance ? ahead_layer : span_layer;
     {look_pair_a, look_pair_b, look_hold_after} = match(next_hold, look_active, look_layer);
-    look_pushes = 3'(look_pair_a) + 3'(look_pair_b);
-    if (look_row_last && look_hold_after == 4'd0 && !look_pair_a && !look_pair_b)
-      look_pushes = 3'd1;
+    look_extra = look_row_last && !(look_pair_a && look_pair_b) && (look_hold_after != 4'd0 || !look_pair_a && !look_pair_b);
+    look_pushes = 3'(look_pair_a) + 3'(look_pair_b) + 3'(look_extra);
   end
 
   always_ff @(posedge clk) begin

@@ -1,16 +1,20 @@
 // Live and candidate bitmaps of one trapezoid bank with its find-next-set.
-module bbe_scan_bank (
+module bbe_scan_bank #(
+  parameter bit Bank = 1'b0
+) (
   input  logic       clk,
   input  logic       test_enable,
   input  logic       advance,
   input  logic       row_load,        // the next row enters the candidates
   input  logic       tile_load,       // that row starts a new tile
-  input  logic [8:0] row_limit,       // its candidates lie below this entry
-  input  logic [8:0] tile_limit,      // the new tile's entries lie below this entry
+  input  logic [9:0] row_limit,       // its candidates lie below this tile index
+  input  logic [9:0] tile_limit,      // the new tile's entries lie below this tile index
   input  logic       clear_valid,
   input  logic [7:0] clear_address,
+  input  logic       take,            // the popped entry moves to the register list
   output logic       pop_valid,
   output logic [7:0] pop_address,
+  output logic       none,            // no candidate left
   output logic       few              // at most one candidate left
 );
 
@@ -21,26 +25,19 @@ module bbe_scan_bank (
   logic [255:0] tile_mask;
   logic [255:0] clear_mask;
   logic [255:0] row_set;
+  logic [255:0] lowest;
+  logic [255:0] taken;
+  logic [2:0]   row_count;
+  logic [2:0]   live_count;
+  logic [2:0]   first_count;
+  logic [2:0]   candidate_count;
   logic [15:0]  group_any;
   logic [3:0]   group_low [16];
   logic [3:0]   first_group;
   logic         bitmap_clk;
 
-  function automatic logic at_most_one(input logic [255:0] bits);
-    logic [255:0] one;
-    logic [255:0] two;
-    one = bits;
-    two = '0;
-    for (int level = 7; level >= 0; level--) begin
-      for (int i = 0; i < (1 << level); i++) begin
-        two[i] = two[2 * i] | two[2 * i + 1] | (one[2 * i] & one[2 * i + 1]);
-        one[i] = one[2 * i] | one[2 * i + 1];
-      end
-    end
-    return !two[0];
-  endfunction
-
-  function automatic logic at_most_two(input logic [255:0] bits);
+  // Flags for at most zero, one and two set bits
+  function automatic logic [2:0] at_most(input logic [255:0] bits);
     logic [255:0] one;
     logic [255:0] two;
     logic [255:0] three;
@@ -54,19 +51,23 @@ module bbe_scan_bank (
         one[i] = one[2 * i] | one[2 * i + 1];
       end
     end
-    return !three[0];
+    return {!three[0], !two[0], !one[0]};
   endfunction
 
   // MASKS
+  // Entry i of this bank is tile index 2i + Bank. A clear from the tile
+  // before a tile load is still in flight, so the load ignores it.
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      row_mask[i] = i < row_limit;
-      tile_mask[i] = i < tile_limit;
+      row_mask[i] = {1'b0, 8'(i), Bank} < row_limit;
+      tile_mask[i] = {1'b0, 8'(i), Bank} < tile_limit;
       clear_mask[i] = clear_valid && 8'(i) == clear_address;
     end
   end
 
-  assign row_set = tile_load ? row_mask : live & row_mask;
+  assign lowest = candidates & ~below;
+  assign taken = take ? lowest : '0;
+  assign row_set = live & ~taken & row_mask & ~clear_mask;
 
   // LOWEST CANDIDATE
   always_comb begin
@@ -95,9 +96,21 @@ module bbe_scan_bank (
   assign pop_address = {first_group, group_low[first_group]};
 
   // BITMAPS
-  // The row end is taken from a registered count estimate to keep the
-  // 256-bit count off the row-load select. Clears are left out of it, so a
-  // cleared candidate can cost one empty cycle but never a lost entry.
+  // The row end is taken from registered count estimates to keep the 256-bit
+  // count off the row-load select. Clears are left out of them, so a cleared
+  // candidate can cost one empty cycle but never a lost entry. An entry taken
+  // into the list is counted out after the count, to keep the pick off it.
+  assign live_count = at_most(live & row_mask);
+  assign candidate_count = at_most(candidates);
+
+  // A new tile's first row holds every index below its limit.
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      first_count[k] = row_limit <= 10'(2 * k + int'(Bank));
+  end
+
+  assign row_count = tile_load ? first_count : live_count;
+
   bbe_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
@@ -107,16 +120,18 @@ module bbe_scan_bank (
 
   always_ff @(posedge bitmap_clk) begin
     if (row_load) begin
-      candidates <= row_set & ~clear_mask;
-      few <= at_most_one(row_set);
+      candidates <= tile_load ? row_mask : row_set;
+      none <= take && pop_valid && !tile_load ? row_count[1] : row_count[0];
+      few <= take && pop_valid && !tile_load ? row_count[2] : row_count[1];
     end else begin
       candidates <= candidates & below & ~clear_mask;
-      few <= at_most_two(candidates);
+      none <= candidate_count[1];
+      few <= candidate_count[2];
     end
     if (tile_load)
       live <= tile_mask;
     else
-      live <= live & ~clear_mask;
+      live <= live & ~taken & ~clear_mask;
   end
 
 endmodule

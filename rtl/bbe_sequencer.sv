@@ -13,8 +13,12 @@ module bbe_sequencer (
   input  logic [5:0]   rec_row,
   input  logic         rec_stripe_first,
   input  logic         rec_stripe_end,
+  input  logic         rec_copy,
   input  logic         feeder_idle,
-  output logic [2:0]   layer_count,
+  input  logic         tile_enter,
+  input  logic         copy,             // working copy index
+  output logic         waiting_valid,
+  output logic [2:0]   waiting_layers,
 
   // commit handshake and status
   input  logic         commit_request,
@@ -50,9 +54,6 @@ module bbe_sequencer (
 );
 
   // WORKING COPIES
-  logic         row_tag;
-  logic         tile_start;
-  logic         engine_idle;
   logic [103:0] program_0;
   logic [103:0] program_1;
   logic [2:0]   last_step_0;
@@ -69,16 +70,16 @@ module bbe_sequencer (
     .held_steps     (held_steps),
     .held_layers    (held_layers),
     .held_bias      (held_bias),
-    .tile_start     (tile_start),
-    .idle           (engine_idle),
-    .row_tag        (row_tag),
+    .tile_enter     (tile_enter),
+    .copy           (copy),
+    .waiting_valid  (waiting_valid),
+    .waiting_layers (waiting_layers),
     .program_0      (program_0),
     .last_step_0    (last_step_0),
     .bias_mode_0    (bias_mode_0),
     .program_1      (program_1),
     .last_step_1    (last_step_1),
     .bias_mode_1    (bias_mode_1),
-    .layer_count    (layer_count),
     .configured     (configured)
   );
 
@@ -87,7 +88,6 @@ module bbe_sequencer (
   logic       pair_set;           // layer set of the row taking records
   logic [8:0] credits;            // free rows in the output buffer
   logic [1:0] steps_owed;         // started rows whose final step is not issued
-  logic [3:0] rows_unbiased;      // started rows without a bias strobe, at most 7
   logic       start_allowed;
   logic       record_taken;
   logic       row_start;
@@ -105,8 +105,6 @@ module bbe_sequencer (
   assign record_taken = rec_valid & rec_ready;
   assign row_start = record_taken & ~row_open;
   assign pair_last = record_taken & rec_row_last;
-  assign tile_start = row_start & (rec_row == 6'd0);
-  assign engine_idle = feeder_idle & (rows_unbiased == 4'd0);
 
   // Row table, indexed by layer set: at most two started rows wait for their steps.
   logic [1:0] table_tag;
@@ -115,7 +113,7 @@ module bbe_sequencer (
 
   always_ff @(posedge clk) begin
     if (row_start) begin
-      table_tag[pair_set] <= row_tag;
+      table_tag[pair_set] <= rec_copy;
       table_first[pair_set] <= rec_stripe_first & (rec_row == 6'd0);
       table_last[pair_set] <= rec_stripe_end & (rec_row == 6'd63);
     end
@@ -127,7 +125,6 @@ module bbe_sequencer (
       pair_set <= 1'b0;
       credits <= 9'd256;
       steps_owed <= 2'd0;
-      rows_unbiased <= 4'd0;
     end else begin
       if (record_taken)
         row_open <= ~rec_row_last;
@@ -135,7 +132,6 @@ module bbe_sequencer (
         pair_set <= ~pair_set;
       credits <= credits - {8'd0, row_start} + {8'd0, row_released};
       steps_owed <= steps_owed + {1'b0, row_start} - {1'b0, step_final};
-      rows_unbiased <= rows_unbiased + {3'b0, row_start} - {3'b0, bias_issue};
     end
   end
 

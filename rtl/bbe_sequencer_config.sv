@@ -10,9 +10,10 @@ module bbe_sequencer_config (
   input  logic [2:0]   held_layers,
   input  logic [2:0]   held_bias,
 
-  input  logic         tile_start,       // first record of a tile accepted
-  input  logic         idle,             // feeder idle and no row in flight
-  output logic         row_tag,          // copy of a row starting now
+  input  logic         tile_enter,       // a tile's first item of row 0 enters the edge generator
+  input  logic         copy,             // working copy index, switched with tile_enter
+  output logic         waiting_valid,
+  output logic [2:0]   waiting_layers,
 
   output logic [103:0] program_0,
   output logic [2:0]   last_step_0,      // step count - 1
@@ -21,7 +22,6 @@ module bbe_sequencer_config (
   output logic [2:0]   last_step_1,
   output logic [2:0]   bias_mode_1,
 
-  output logic [2:0]   layer_count,
   output logic         configured
 );
 
@@ -51,14 +51,10 @@ module bbe_sequencer_config (
   // WAITING COPY
   logic [103:0] waiting_program;
   logic [2:0]   waiting_last_step;
-  logic [2:0]   waiting_layers;
   logic [2:0]   waiting_bias;
-  logic         waiting_valid;
   logic         switch_copy;
-  logic         current;
-  logic [2:0]   working_layers;
 
-  assign switch_copy = waiting_valid & (tile_start | idle);
+  assign switch_copy = waiting_valid & tile_enter;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +76,30 @@ module bbe_sequencer_config (
 
   // WORKING COPIES
   // The copy not in use takes the waiting one. Rows of the tile before last, its only
-  // users, have all had their bias strobes by the time the next tile starts.
+  // users, have all had their bias strobes by the time the next tile enters the edge
+  // generator, because only the last few rows of the running tile are still upstream.
+  // The edge generator switches the copy index and the layer count itself. The copy
+  // is written one cycle later from the waiting set of the switch cycle, so that the
+  // switch reaches only two flops here, far from the feeder. The new tile's first
+  // record arrives several cycles after that.
+  logic         switch_late;
+  logic [103:0] switch_program;
+  logic [2:0]   switch_last_step;
+  logic [2:0]   switch_bias;
+
+  always_ff @(posedge clk) begin
+    switch_program <= waiting_program;
+    switch_last_step <= waiting_last_step;
+    switch_bias <= waiting_bias;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      switch_late <= 1'b0;
+    else
+      switch_late <= switch_copy;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       program_0 <= '0;
@@ -89,26 +108,17 @@ module bbe_sequencer_config (
       program_1 <= '0;
       last_step_1 <= 3'd0;
       bias_mode_1 <= 3'd0;
-      working_layers <= 3'd1;
-      current <= 1'b0;
-    end else if (switch_copy) begin
-      if (current) begin
-        program_0 <= waiting_program;
-        last_step_0 <= waiting_last_step;
-        bias_mode_0 <= waiting_bias;
+    end else if (switch_late) begin
+      if (copy) begin
+        program_1 <= switch_program;
+        last_step_1 <= switch_last_step;
+        bias_mode_1 <= switch_bias;
       end else begin
-        program_1 <= waiting_program;
-        last_step_1 <= waiting_last_step;
-        bias_mode_1 <= waiting_bias;
+        program_0 <= switch_program;
+        last_step_0 <= switch_last_step;
+        bias_mode_0 <= switch_bias;
       end
-      working_layers <= waiting_layers;
-      current <= ~current;
     end
   end
-
-  assign row_tag = current ^ switch_copy;
-
-  // NEWEST LAYER COUNT
-  assign layer_count = waiting_valid ? waiting_layers : working_layers;
 
 endmodule

@@ -476,12 +476,28 @@ module bbe_tb;
         // Throughput bounds, from the first beat of each row to the next
         if (figure_mean_limit > 0 && $rtoi(mean * 100.0 + 0.5) > figure_mean_limit)
           fail($sformatf("%s is %0.2f cycles a row, above %0.2f", name, mean, figure_mean_limit / 100.0));
+
+        // Slow rows make one error per figure, so that the figures after it still run.
         if (figure_row_limit > 0) begin
+          int slow_rows;
+          longint gap;
+          longint worst_gap;
+          int worst_beat;
+          slow_rows = 0;
+          worst_gap = 0;
+          worst_beat = first;
           for (int beat = first + 2; beat <= last; beat += 2) begin
-            if (beat_cycles[beat] - beat_cycles[beat - 2] > figure_row_limit)
-              fail($sformatf("%s: %s follows the row before after %0d cycles, above %0d", name, beat_place(beat),
-                             beat_cycles[beat] - beat_cycles[beat - 2], figure_row_limit));
+            gap = beat_cycles[beat] - beat_cycles[beat - 2];
+            if (gap > figure_row_limit)
+              slow_rows++;
+            if (gap > worst_gap) begin
+              worst_gap = gap;
+              worst_beat = beat;
+            end
           end
+          if (slow_rows > 0)
+            fail($sformatf("%s: %0d of %0d rows follow the row before after more than %0d cycles, at most %0d at %s",
+                           name, slow_rows, (last - first) / 2, figure_row_limit, worst_gap, beat_place(worst_beat)));
         end
         figure_mean_limit = 0;
         figure_row_limit = 0;

@@ -110,10 +110,19 @@ class Case:
     def gap(self, cycles):
         self.command(OP_GAP, cycles)
 
-    def tile(self, traps, stripe_end=False):
-        for data in traps:
+    def tile(self, traps, stripe_end=False, commit_at=None):
+        """Sends a tile; commit_at puts a commit on the port before that beat (or after the tile end)."""
+        beats = traps + [tile_end(stripe_end)]
+        if commit_at is not None:
+            # The tile is rasterized with this commit, so the model applies it ahead of every beat.
+            assert self.engine.commit()
+            self.steps = self.engine.cfg_read(CONTROL) & 0xF
+        for index, data in enumerate(beats):
+            if index == commit_at:
+                self.commit_port()
             self.beat(data)
-        self.beat(tile_end(stripe_end))
+        if commit_at == len(beats):
+            self.commit_port()
         self.collect()
         self.tile_first = self.segment - 2 * (64 if stripe_end else 63)
         accepted = [data for data in traps if trap_fields(data)[0] < 4][:512]
@@ -150,11 +159,15 @@ class Case:
         accepted = self.engine.commit()
         if accepted:
             self.steps = self.engine.cfg_read(CONTROL) & 0xF
+        self.commit_port(wait)
+        return accepted
+
+    def commit_port(self, wait=True):
+        """The commit access alone, for a commit that the model has already applied."""
         self.command(OP_COMMIT, 0, self.random.getrandbits(32))
         self.cycles += 60
         if wait:
             self.wait_pending()
-        return accepted
 
     def wait_pending(self):
         self.command(OP_WAIT_PENDING)
@@ -182,8 +195,12 @@ class Case:
         self.cycles += 400
 
     def settle(self):
-        """Lets the status of every beat so far reach the configuration side."""
+        """Lets the status of every beat so far reach the configuration side.
+
+        A bad layer is only found when its tile is rasterized, so this waits for the rows as well.
+        """
         self.command(OP_WAIT_TRAP)
+        self.drained()
         self.command(OP_WAIT_CORE, 24)
         self.command(OP_WAIT_CFG, 4)
         self.cycles += 100
@@ -230,6 +247,7 @@ class Case:
 
     def figure(self, name, first, last, mean=None, row=None):
         """Cycles a row at the output from beat first to beat last of this segment, failing above the limits."""
+        assert len(name) <= 12
         if mean is not None or row is not None:
             self.command(OP_FIGURE_LIMIT, round(100 * (mean or 0)), row or 0)
         self.command(OP_FIGURE, first, int.from_bytes(name.encode().rjust(12, b"\0"), "big") << 32 | last)
@@ -347,6 +365,56 @@ def deep_tile(case, short):
             left = 2000 * slot + 1000 * side + case.random.randint(0, 300)
             traps.append(trapezoid(slot % 4, 4 * row, 4 * (row + rows), left, left + 600,
                                    case.random.randint(-900, 900), case.random.randint(-900, 900)))
+    return traps
+
+
+def bank_tile(case):
+    """Two entries start in each of rows 0 to 15: a long one to the tile's bottom at an even
+    index and a one-row one at the odd index after it. From row 16 on, the even bank alone holds
+    the 16 live entries, four per layer."""
+    traps = []
+    for row in range(16):
+        left = 1000 * row + case.random.randint(0, 300)
+        traps.append(trapezoid(row % 4, 4 * row, 256, left, left + 600,
+                               case.random.randint(-900, 900), case.random.randint(-900, 900)))
+        left = case.random.randint(0, 15000)
+        traps.append(rect((row + 1) % 4, 4 * row, 4 * row + 4, left, left + 1200))
+    return traps
+
+
+def group_tile(case):
+    """512 entries in 32 groups of 16, four per layer, each group two rows tall from top 8g to 8g + 8,
+    so every row reads 16 entries and every entry ends on a row boundary."""
+    traps = []
+    for group in range(32):
+        for index in range(16):
+            left = 1000 * index + case.random.randint(0, 300)
+            traps.append(trapezoid(index % 4, 8 * group, 8 * group + 8, left, left + 600,
+                                   case.random.randint(-900, 900), case.random.randint(-900, 900)))
+    return traps
+
+
+def odd_span_tile(case, counts):
+    """Full-height trapezoids, counts[layer] of each layer, taken in layer order L0 L1 L2 L3 L0 ..."""
+    layers = [layer for turn in range(4) for layer in range(4) if counts[layer] > turn]
+    traps = []
+    for index, layer in enumerate(layers):
+        left = 1000 * index + case.random.randint(0, 300)
+        traps.append(trapezoid(layer, 0, 256, left, left + 600,
+                               case.random.randint(-900, 900), case.random.randint(-900, 900)))
+    return traps
+
+
+def pair_rows_tile(case, offset):
+    """Row 0 holds 2 * offset one-row shapes. Each odd row then starts three at consecutive indices from
+    an even one, and each even row one more, so the odd rows take bank 0 addresses offset + 2g and
+    offset + 2g + 1 with one bank 1 entry, and the list is empty when they start."""
+    counts = [2 * offset] + [3, 1] * 31 + [0]
+    traps = []
+    for row, count in enumerate(counts):
+        for number in range(count):
+            left = case.random.randint(0, 15000) if row == 0 else 5000 * number + case.random.randint(0, 3000)
+            traps.append(rect(0, 4 * row, 4 * row + 4, left, left + case.random.randint(100, 1200)))
     return traps
 
 
@@ -583,6 +651,9 @@ def commit_switch():
     commit_in_row_zero(case)
     commit_at_tile_start(case)
     case.read(STATUS, STATUS_ALL)
+    commit_without_spans(case)
+    commit_layer_count(case)
+    case.read(STATUS, STATUS_ALL)
     return case
 
 
@@ -654,6 +725,68 @@ def commit_at_tile_start(case):
         case.wait_core(TILE_REFERENCE_WAIT)
         assert case.commit()
         case.tile([], stripe_end=True)
+        case.idle()
+
+
+def long_tile(layers, count, shapes=()):
+    """count full-height slivers, so that every row reads count / 2 entries a bank and the tile
+    rasterizes for long enough that a commit sent after its first row lands before it ends."""
+    traps = [trapezoid(index % layers, 0, 256, 256 * index + 40, 256 * index + 200, 0, 0) for index in range(count)]
+    return sorted(traps + list(shapes), key=trap_top)
+
+
+def layered_tile(case, layers):
+    """Shapes of every layer from row 0 on, the layers taken in turn, so that each half of the beats holds all."""
+    tops = sorted([0] + [case.random.randint(0, 250) for _ in range(23)])
+    return [case.random_trap(index % layers, top, rows=(2, 20), width=(800, 6000), slope=4000)
+            for index, top in enumerate(tops)]
+
+
+def commit_layer_count(case):
+    """A commit that changes the layer count while the next tile loads or waits behind a rasterizing tile.
+
+    Tile A rasterizes under two layers. The four-layer commit lands before tile B is sent, after half
+    of its beats, or after its tile-end beat, and B's layers 2 and 3 must all be rasterized. Then a
+    two-layer commit lands after B (with layers 2 and 3) has loaded, and those layers are dropped.
+    """
+    two = ([step(XOR, L0, L1, 0)], control(1, 2))
+    four = ([step(OR, L0, L2, 0), step(AND_NOT, T0, L3, 1), step(XOR, T1, L1, 0)], control(3, 4))
+    two_reading_three = ([step(OR, L0, L3, 0), step(XOR, T0, L1, 0)], control(2, 2, bias_on=True))
+    for old, layers, new, where in ((two, 2, four, "before"), (two, 2, four, "half"), (two, 2, four, "loaded"),
+                                    (four, 4, two_reading_three, "loaded")):
+        case.core_reset()
+        case.core_release()
+        case.switch(*old, idle=True)
+        case.program(*new)
+        case.tile(long_tile(layers, 32))
+        case.began()
+        second = layered_tile(case, 4)
+        commit_at = {"before": 0, "half": len(second) // 2, "loaded": len(second) + 1}[where]
+        case.tile(second, stripe_end=True, commit_at=commit_at)
+        case.settle()
+        case.status()
+    case.idle()
+
+
+def commit_without_spans(case):
+    """A commit whose tile has no span in its first rows, or none at all.
+
+    Tile A ends with a full row, bias off. A dilating commit lands before tile B starts, and B
+    begins in row 10, so B's row 0 is the dilation of A's last row. An empty tile B takes the
+    commit too, and so does the tile C after it.
+    """
+    plain = ([step(OR, L0, L0, 0)], control(1, 1))
+    dilate = ([step(OR, L0, L0, 0)], control(1, 1, bias_on=True))
+    full_row = [rect(0, 252, 256, 0, EDGE_MAX)]
+    late = [rect(0, 40, 60, 3000, 8000), rect(0, 44, 120, 9000, 9600), rect(0, 200, 230, 100, 900)]
+    for second, where in ((late, "before"), (late, "loaded"), ([], "before"), ([], "loaded")):
+        case.switch(*plain, idle=True)
+        case.program(*dilate)
+        case.tile(long_tile(1, 32, full_row))
+        case.began()
+        case.tile(second, stripe_end=bool(second), commit_at=0 if where == "before" else len(second) + 1)
+        if not second:
+            case.tile([rect(0, 0, 4, 6000, 7000), rect(0, 100, 140, 0, 5000)], stripe_end=True)
         case.idle()
 
 
@@ -751,6 +884,71 @@ def commit_reset():
     return case
 
 
+# Eight steps that read layer 1 last, as late as the next row of its layer set allows.
+LAYER_ONE_PROGRAM = [
+    step(AND_NOT, L0, L1, 0),
+    step(OR, T0, T0, 1),
+    step(AND, T1, L0, 2),
+    step(XOR, T2, L1, 3),
+    step(OR, T3, T0, 4),
+    step(AND_NOT, T4, L1, 1),
+    step(OR, T1, L0, 2),
+    step(OR, L1, T2, 0),
+]
+
+
+def layer_set_tiles(case, stripes):
+    """Tiles in which layer 1 ends in a full row k, and rows k + 2 and k + 4 (same layer set) follow.
+
+    stripes holds, for each tile of each stripe, events (k, kind). Rows k + 2 and k + 4 have no
+    layer-1 span (kind "empty" or "layer0"), or one narrow layer-1 span in row k + 4 ("later")
+    or in row k + 2 ("between"). They may fall into the next tile or the next stripe.
+    """
+    shapes = [[[] for _ in tiles] for tiles in stripes]
+    for stripe, tiles in enumerate(stripes):
+        for tile, events in enumerate(tiles):
+            for number, (k, kind) in enumerate(events):
+                left = 64 * case.random.randint(0, 200)
+                top = 4 * k - 4 * (number % 2)
+                shapes[stripe][tile].append(rect(1, top, 4 * k + 4, 0, EDGE_MAX))
+                for offset in (2, 4):
+                    place, row = (stripe, tile + (k + offset) // 64), (k + offset) % 64
+                    if place[1] == len(tiles):
+                        place = (stripe + 1, 0)
+                    if place[0] == len(stripes):
+                        continue
+                    if kind == "layer0" or (kind == "between" and offset == 4):
+                        shape = rect(0, 4 * row, 4 * row + 4, left, left + 2000)
+                    elif (kind == "later" and offset == 4) or (kind == "between" and offset == 2):
+                        shape = rect(1, 4 * row + 1, 4 * row + 3, left + 300, left + 1500)
+                    else:
+                        continue
+                    shapes[place[0]][place[1]].append(shape)
+    return [(sorted(traps, key=trap_top), tile == len(tiles) - 1)
+            for tiles in shapes for tile, traps in enumerate(tiles)]
+
+
+def layer_sets(case):
+    """Stale layer entries: rows k, k + 2 and k + 4 share a layer set, and only row k writes layer 1."""
+    stripes = [
+        [[(1, "empty"), (8, "layer0"), (14, "later"), (21, "between"), (27, "empty"), (34, "layer0"),
+          (40, "later"), (47, "between"), (53, "empty"), (62, "layer0")],
+         [(4, "later"), (10, "between"), (17, "empty"), (23, "layer0"), (30, "later"), (36, "between"),
+          (43, "empty"), (49, "layer0"), (56, "later"), (63, "between")],
+         [(5, "empty"), (11, "layer0"), (18, "later"), (62, "later")]],
+        [[(4, "between"), (10, "empty"), (17, "layer0"), (23, "later"), (63, "empty")]],
+        [[(5, "layer0"), (12, "between"), (63, "empty")], [], [(2, "later"), (9, "empty"), (63, "layer0")]],
+        [[(6, "later"), (13, "between"), (40, "empty")]],
+    ]
+    case.trap_gaps(0)
+    case.cov_ready(100)
+    for steps, control_word in (([step(OR, L1, L1, 0)], control(1, 2)), (LAYER_ONE_PROGRAM, control(8, 2))):
+        case.switch(steps, control_word, idle=True)
+        for traps, stripe_end in layer_set_tiles(case, stripes):
+            case.tile(traps, stripe_end=stripe_end)
+        case.idle()
+
+
 def stripes():
     case = Case("stripes", 16)
     case.trap_gaps(20)
@@ -774,6 +972,10 @@ def stripes():
     case.tile([rect(0, 12, 13, 8000, 8100)])
     case.tile([rect(0, 30, 200, 1000, 15000)])
 
+    # Rows that start two entries at adjacent bank 0 addresses and one in bank 1, with nothing listed
+    for offset in (0, 64, 128, 194):
+        case.tile(pair_rows_tile(case, offset))
+
     # Empty tiles, in mid-stripe and at its end, with idle gaps on the port
     case.gap(40)
     case.tile([])
@@ -786,6 +988,7 @@ def stripes():
     case.tile([rect(0, 10, 10, 0, EDGE_MAX), rect(1, 20, 5, 0, EDGE_MAX), rect(0, 30, 90, 5000, 5000),
                rect(1, 40, 300, 9000, 100), rect(0, 200, 511, 100, 3000)], stripe_end=True)
     case.idle()
+    layer_sets(case)
     case.read(STATUS, STATUS_ALL)
     return case
 
@@ -802,8 +1005,25 @@ def limits():
     case.settle()
     case.status()
 
+    # 16 full-height shapes fill the register list, so the eight shapes of every later row are refused
+    # a slot, and those that end are cleared from their banks by address, in both halves of each bank.
+    # In rows 1 to 31 the fourth and fifth shapes reach the tile's bottom and stay in their banks,
+    # where a clear meant for an index 256 higher must not reach them. Each has a lane of its own, so
+    # a lost one shows.
+    crowd = [rect(index % 2, 0, 256, 15900 + 30 * index, 15930 + 30 * index) for index in range(16)]
+    for row in range(1, 63):
+        for number in range(8):
+            if row < 32 and number in (3, 4):
+                left = 240 * (2 * row + number - 5) + 40
+                crowd.append(rect(number % 2, 4 * row, 256, left, left + 150))
+            else:
+                left = case.random.randint(0, 15000)
+                crowd.append(rect(number % 2, 4 * row, 4 * row + 4, left, left + case.random.randint(100, 1200)))
+    case.tile(crowd)
+
     # A dropped trapezoid does not move the sort reference.
-    case.tile([rect(0, 100, 120, 0, 3000), rect(5, 200, 220, 0, 3000), rect(1, 150, 170, 4000, 9000)])
+    case.tile([rect(0, 100, 120, 0, 3000), rect(1, 90, 110, 3000, 5000), rect(0, 95, 130, 4000, 9000),
+               rect(1, 150, 170, 4000, 9000)])
     case.settle()
     case.status()
 
@@ -816,20 +1036,31 @@ def limits():
     case.settle()
     case.status()
 
-    # Bad layer wins over unsorted.
+    # A bad layer alone sets only ERR_LAYER.
     case.idle()
     case.core_reset()
     case.core_release()
     case.switch(program, control(1, 2), idle=True)
-    case.tile([rect(1, 50, 60, 0, 1000), rect(4, 10, 20, 0, 1000), rect(0, 60, 70, 0, 1000)])
+    case.tile([rect(1, 50, 60, 0, 1000), rect(4, 70, 80, 0, 1000), rect(0, 70, 90, 2000, 3000)], stripe_end=True)
     case.settle()
     case.status()
 
-    # Overflow wins over unsorted, and bad layer over overflow.
-    case.tile(case.random_tile(512, 2, rows=(1, 1), width=(64, 1000)) + [rect(7, 0, 4, 0, 100), rect(1, 0, 4, 0, 100)],
+    # A bad layer is stored, so it becomes the sort reference and fills a place of the 512.
+    case.tile([rect(1, 50, 60, 0, 1000), rect(6, 70, 80, 0, 1000), rect(0, 60, 70, 2000, 3000),
+               rect(0, 90, 100, 4000, 5000)], stripe_end=True)
+    case.settle()
+    case.status()
+    case.idle()
+    case.core_reset()
+    case.core_release()
+    case.switch(program, control(1, 2), idle=True)
+    case.tile(case.random_tile(511, 2, rows=(1, 1), width=(64, 1000)) + [rect(7, 255, 256, 0, 100),
+                                                                         rect(1, 255, 256, 200, 9000)],
               stripe_end=True)
     case.settle()
     case.status()
+
+    # Overflow wins over unsorted.
     case.idle()
     case.core_reset()
     case.core_release()
@@ -837,6 +1068,18 @@ def limits():
     case.tile(case.random_tile(512, 2, rows=(1, 1), width=(64, 1000)) + [rect(1, 0, 4, 0, 100)], stripe_end=True)
     case.settle()
     case.status()
+
+    # A bad layer below 4 that covers no subrow is read once in its top row, and that read alone
+    # must set ERR_LAYER: bottom at top in mid-tile, then bottom below top in the last row.
+    for traps in ([rect(0, 10, 40, 0, 3000), rect(3, 61, 61, 0, 1000), rect(1, 70, 90, 2000, 5000)],
+                  [rect(1, 30, 34, 500, 900), rect(2, 254, 7, 0, 4000)]):
+        case.idle()
+        case.core_reset()
+        case.core_release()
+        case.switch(program, control(1, 2), idle=True)
+        case.tile(traps, stripe_end=True)
+        case.settle()
+        case.status()
     case.idle()
     case.read(STATUS, STATUS_ALL)
     return case
@@ -870,6 +1113,29 @@ def scan_cost():
         case.figure(name, start, start + 2 * 62, mean=8.0, row=8)
         costs = row_costs(traps, 8)
         print(f"  {name}: {len(traps)} entries, rule gives {max(costs)} cycles at most and {sum(costs) / 64:.2f} a row")
+
+    # (e) 16 long entries in the even bank. Row 15 holds 17 spans, five of them in layer 0, so it needs
+    # 9 pair cycles, and every other row has at most four spans a layer. Output row j follows the bias
+    # strobe of row j, which follows the last step of row j + 1 by 3 cycles. Where the pairs bound the
+    # rows, that step comes 11 cycles after the last pair of row j + 1, so the gap before output row j
+    # is the gap between the last pairs of rows j and j + 1. Row 15 therefore lengthens the gap before
+    # output row 14, and the one before output row 15 while row 16's pairs queue behind it. The figures
+    # skip those two gaps.
+    start = case.segment + 2
+    case.tile(bank_tile(case))
+    case.figure("rise_cycles", start, start + 2 * 13, mean=8.0, row=8)
+    case.figure("bank_cycles", start + 2 * 15, start + 2 * 62, mean=8.0, row=8)
+
+    # (f) 32 groups of two rows, every row four layers of four spans, the gaps before output rows 1 to 62
+    start = case.segment + 2
+    case.tile(group_tile(case))
+    case.figure("group_cycles", start, start + 2 * 62, mean=8.0, row=8)
+
+    # (g) full-height shapes with an odd span count in every row, eight pairs a row
+    for counts in ((4, 4, 4, 3), (4, 3, 3, 3)):
+        start = case.segment + 2
+        case.tile(odd_span_tile(case, counts))
+        case.figure(f"odd{sum(counts)}_cycles", start, start + 2 * 62, mean=8.0, row=8)
     case.tile(workload_tile(case, 0), stripe_end=True)
     case.idle()
     return case
