@@ -1,6 +1,12 @@
 Runs
 ====
 
+RTL freeze is at d8a2a16, whose RTL is that of ce54657: the slice's second
+sign-off run and the top's second layout are of that RTL. Later RTL changes
+carry a reason from a report, a review or a failing test. The first is
+e2f9307, the second design review's fixes (review2.rst), which the top's
+layout does not contain yet.
+
 One row per flow run that decided something. Slack is setup at SS with the
 5% derate and 30 ps uncertainty, in ps; hold is the worst hold slack over SS
 and FF where the run timed it. Placed runs use ideal clocks and placement
@@ -131,6 +137,50 @@ the standard-cell area over the core (utilization), macros aside.
      -
      - 58%
      - top_route.rst
+   * - top-place-2
+     - f2a7b3a
+     - bbe
+     - detailed placement (frozen RTL)
+     - -6.6
+     - -36.2
+     -
+     -
+     -
+     - 38,745 um2 incl. macros (58%)
+     - top_clock.rst
+   * - top-cts-2
+     - d8a2a16
+     - bbe
+     - clock tree, repaired
+     - -1.5
+     - -2.1
+     - +10.0 (FF)
+     -
+     -
+     - 39,497 um2 incl. macros (58.7%)
+     - top_clock.rst
+   * - top-grt-2
+     - d8a2a16
+     - bbe
+     - global route, repaired
+     - -44.7
+     - -214.8
+     - +10.0 (FF)
+     - 0
+     -
+     - 58.8%
+     - top_route.rst
+   * - top-route-2
+     - d8a2a16
+     - bbe
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 1 router violation
+     -
+     - top_route.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe
@@ -144,4 +194,7 @@ the standard-cell area over the core (utilization), macros aside.
      - top_place.rst
 
 Other records: the first synthesis and the sizing parameter (sizing.rst), the
-scanner's row cost on the review's bars tile (scan_cost.rst).
+scanner's row cost on the review's bars tile and the register list
+(scan_cost.rst), and the second review's tests, fixes and their placed timing
+(review2.rst: -317.1 ps placed for the first working fixes, -34.5 ps for
+e2f9307).

@@ -92,7 +92,26 @@ On the frozen RTL's placement (the 42.8 um slice and the 414 um die):
     [INFO FLW-0924] 272 clock gate copies added.
     [INFO FLW-0920] Clock trunk to x 207.1 y 91.0, 8 leaves, top sinks by column: 355 455 369 440 270 67 34 11; 8 slice and 9 SRAM pins wait for the tree.
     [INFO FLW-0922] g_slice\[0\].u_slice at 448.9 ps (target 430.1 ps) from clock_spine_0_1 and 1 delay buffers.
-    [INFO FLW-0921] 518 register groups balanced to 594.0 ps at SS with 1295 delay buffers: flops at 579.2 to 624.9 ps.
+    [INFO FLW-0921] 518 register groups balanced to 594.0 ps at SS with 1311 delay buffers: flops at 582.6 to 624.9 ps.
+
+After the tree's timing repair (make top-record on 4_cts.odb, placement
+parasitics with the clock wire as M5, runs/bbe_cts2_clock.txt):
+
+========================= ================ ================ ===========
+sinks                     SS min/mean/max  FF min/mean/max  target
+========================= ================ ================ ===========
+top flops, clk_core       583 / 598 / 625  337 / 347 / 370  600 at SS
+slice clock pins          432 / 447 / 460  255 / 271 / 281
+slice flops (pins + own)  about 586 to 614 about 346 to 372
+trap\_ and cov\_ flops    585 / 603 / 615  338 / 347 / 355  mean +-25
+trapezoid SRAM clocks     547 to 564       327 to 339       15 ps ahead at FF
+output SRAM clocks        508 to 520       295 to 304       50 ps ahead at FF
+========================= ================ ================ ===========
+
+The skew across both levels is about 42 ps at SS and 35 ps at FF, and the
+port registers lie within 17.5 ps of their mean at SS and 9.5 ps at FF. The
+trapezoid SRAMs lead their flops by about 10 ps at FF and the output SRAMs
+by about 44 ps. Setup after repair was -1.5 ps at SS and hold +10.0 ps at FF.
 
 Open
 ----
@@ -103,3 +122,5 @@ Open
   four levels of their column's tree.
 - A slice tap's delay buffer is about 25 ps, so a pin can land up to 19 ps
   after its target (slices 0 to 5 in the run above).
+- The own clock-tree check across both levels has not been run on the
+  routed layout; the figures above use placement parasitics.

@@ -229,3 +229,41 @@ Open
 - The loader's and the output beat's clock-gate enables miss setup by up to
   45 ps, since a gate's clock leads its flops by the gated subtree.
 - The whole sign-off run was not started.
+
+Second run, frozen RTL
+----------------------
+
+The frozen RTL (d8a2a16) was taken from synthesis on the narrow slice's
+final views: placement at -6.6 ps, the second clock tree (top_clock.rst),
+then global and detailed routing with 10 threads.
+
+::
+
+    [INFO RSZ-0032] Inserted 4791 hold buffers.            (after the tree)
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          5818719        923688           15.87%             0 /  0 /  0
+        final |  ...  |  -44.718 |   ...   |     -214.8 |      6 | u_out_buffer.u_beat_gate.u_cell_clone2/ENA
+    [INFO DRT-0199]   Number of violations = 1.
+    Took 5300 seconds: detailed_route ...
+
+- After the tree and its repair, setup was -1.5 ps at SS and hold +10.0 ps at
+  FF with placement parasitics. The tree's 1,311 balancing buffers put every
+  register within a few ps of its group, so hold repair found 3,688
+  endpoints, mostly scan hops between groups, and took 4,791 buffers.
+- Global routing converged with no overflow. Setup repair there left six
+  clock-gate enables of the cov_ output beat at -44.7 ps. The path starts at
+  cov_ready (470 ps input delay) and its port wire alone takes 100 ps
+  (27.8 fF, 238 ps slew at the input buffer), since the gate's copies spread
+  the enable net over the cov_ registers. Hold repair added 565 buffers.
+- Detailed routing took 88 minutes and ended with one violation after 64
+  iterations. Its antenna check, which the kit's rules make empty, then ran
+  for over ten minutes.
+
+Open
+~~~~
+
+- The cov_ready path to the beat gate's enable misses by about 45 ps. A
+  registered ready (a skid register in the output buffer) would take the port
+  off that path; it is an RTL change after the freeze.
+- One router violation is left.
+

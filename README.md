@@ -9,34 +9,43 @@ beam data path. The top level `bbe` holds the feeder, the sequencer, the
 output buffer, the configuration block and nine SRAMs; eight copies of the
 hardened block `bbe_slice` own eight pixel columns each.
 
-<img src="runs/bbe_place.png" width="560" alt="bbe placed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
+<img src="runs/bbe_cts2.png" width="560" alt="bbe after its clock tree: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
 
 The design is not signed off. The slice `bbe_slice` is routed to GDS and
-signed off: its whole sign-off run at f1d5e5b ends in SIGNOFF PASS (27
-checks passed, seven not applicable). The top `bbe` has a first clock tree
-and global route that miss their budgets, and is not routed.
+signed off: its whole sign-off run at d8a2a16 ends in SIGNOFF PASS (26 checks
+passed, eight not applicable). The top `bbe` is routed on the slice's final
+views with its second clock tree; its whole sign-off run had not finished
+when this was written, and the top misses the 600 ps insertion limit (see
+below).
+
+RTL freeze is at d8a2a16, whose RTL is that of ce54657. The top's layout and
+the slice's sign-off run are of that RTL. e2f9307 changed the feeder and the
+sequencer after the freeze, with the second design review (doc/design_review.rst,
+R2-1 to R2-6) as its reason; the top has not been laid out again with it.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload` (0305318) |
-| review feeder tiles (DR-1) | 8 cycles a row | 8.00 for all seven tiles | bench `+test=scan_cost` (0305318) |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +23.4 ps routed (sign-off); top +12.5 ps placed, ideal clocks | slice sign-off (f1d5e5b), top-place-1 (5ac4255) |
-| hold at SS and FF | met | slice +32.7 ps at SS, +9.8 ps at FF (sign-off); top -67.6 ps at FF after its first tree | slice sign-off (f1d5e5b), top-cts-1 (1f91a18) |
-| slice utilization | 58% routed | 55.5% routed | slice-route-2 (6310560) |
-| channels between slices | at most 12 um | 9.72 and 10.30 um | top-place-1 (5ac4255) |
-| clock insertion, corner pin to flop | at most 600 ps | slice 155.5 ps mean at SS (sign-off); top flops about 630 ps mean at SS after its first tree, over budget | slice sign-off (f1d5e5b), top-cts-1 (1f91a18) |
-| clock skew | at most 100 ps | slice 16.9 ps (sign-off); flat not measured | slice-route-2 (6310560) |
-| SLVT share | at most 32% | slice 17.9% routed, top 9.4% placed | slice-route-2, top-place-1 |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.30% (sign-off); top not run | slice-route-2 (6310560) |
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload` (e2f9307) |
+| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost` (e2f9307) |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps routed (sign-off); top -1.5 ps after its tree, -44.7 ps at global route (six clock-gate enables) | slice-signoff-2 (d8a2a16), top-cts-2, top-grt-2 (d8a2a16) |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF (sign-off); top +15.3 / +10.0 ps after its tree | slice-signoff-2, top-cts-2 (d8a2a16) |
+| slice utilization | 58% routed | 59.5% routed | slice-route-3 (f2a7b3a) |
+| channels between slices | at most 12 um | 9.72 and 10.30 um | top-place-2 (f2a7b3a) |
+| clock insertion, corner pin to flop | at most 600 ps | top flops 583 to 625 ps at SS, slice flops about 586 to 614 ps, before the 5% derate: over | top-cts-2 (d8a2a16) |
+| clock skew | at most 100 ps | about 42 ps at SS and 35 ps at FF across both levels | top-cts-2 (d8a2a16) |
+| port registers | within 25 ps of their mean | 17.5 ps at SS, 9.5 ps at FF | top-cts-2 (d8a2a16) |
+| SLVT share | at most 32% | slice 17.1% routed, top 8.5% after its tree | slice-route-3 (f2a7b3a), top-cts-2 (d8a2a16) |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28% (sign-off); top not run | slice-signoff-2 (d8a2a16) |
 | slice size | about 22,000 cells | 9,537 cells | make slice-synth (c40adb7) |
-| top's own size | about 14,000 cells | 42,437 cells | make top-synth (0305318) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18 | build/mutants2 (0305318), build/ci/slice-function (0b09848) |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | build/mutants2 (0305318) |
+| top's own size | about 14,000 cells | 42,437 cells at freeze; the second review's scanner list adds about 11,600 | make top-synth (0305318), runs/review2.rst |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18 | make ci (e2f9307) |
+| coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | make ci (e2f9307) |
 
 Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
-estimates. The run records are in [runs/](runs/index.rst).
+estimates. The run records are in [runs/](runs/index.rst); runs/top_clock.rst
+has the top's clock tree and runs/review2.rst the second review's fixes.
 
 ## Use
 
