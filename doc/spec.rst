@@ -433,7 +433,7 @@ slice outline                     42.77 x 67.50 um (1:1.6), core 2,653 um2, size
                                   for 58% routed utilization
 top outline                       414.3 x 165.7 um (2.50:1)
 SRAM band                         90 um, set by the 84 um upright 256 x 128 SRAMs
-channels between slices           9.72 and 10.30 um, at most 12 um
+channels between slices           9.65 and 10.22 um, at most 12 um
 slice routing                     M1 to M6, supply on M6
 top routing                       M1 to M7, power mesh on M8 and M9
 clock insertion budget at SS      slice 190 ps, top 360 ps before the 5% derate,

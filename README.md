@@ -32,7 +32,7 @@ R2-1 to R2-6) as its reason; the top has not been laid out again with it.
 | setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps routed (sign-off); top -1.5 ps after its tree, -44.7 ps at global route (six clock-gate enables) | slice-signoff-2 (d8a2a16), top-cts-2, top-grt-2 (d8a2a16) |
 | hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF (sign-off); top +15.3 / +10.0 ps after its tree | slice-signoff-2, top-cts-2 (d8a2a16) |
 | slice utilization | 58% routed | 59.5% routed | slice-route-3 (f2a7b3a) |
-| channels between slices | at most 12 um | 9.72 and 10.30 um | top-place-2 (f2a7b3a) |
+| channels between slices | at most 12 um | 9.65 and 10.22 um | top-cts-2 (d8a2a16), channel width check |
 | clock insertion, corner pin to flop | at most 600 ps | top flops 583 to 625 ps at SS, slice flops about 586 to 614 ps, before the 5% derate: over | top-cts-2 (d8a2a16) |
 | clock skew | at most 100 ps | about 42 ps at SS and 35 ps at FF across both levels | top-cts-2 (d8a2a16) |
 | port registers | within 25 ps of their mean | 17.5 ps at SS, 9.5 ps at FF | top-cts-2 (d8a2a16) |
@@ -45,7 +45,8 @@ R2-1 to R2-6) as its reason; the top has not been laid out again with it.
 
 Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
 estimates. The run records are in [runs/](runs/index.rst); runs/top_clock.rst
-has the top's clock tree and runs/review2.rst the second review's fixes.
+has the top's clock tree, runs/review2.rst the second review's fixes and
+runs/own_checks.rst the project's own checks and the scan shift simulation.
 
 ## Use
 
