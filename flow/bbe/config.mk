@@ -86,6 +86,7 @@ export SLICE_CLOCK_LATENCY = 154
 # routing ran over ten minutes at the top without a result.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(BBE_FLOW)/route_finish.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's
