@@ -256,8 +256,11 @@ then global and detailed routing with 10 threads.
   (27.8 fF, 238 ps slew at the input buffer), since the gate's copies spread
   the enable net over the cov_ registers. Hold repair added 565 buffers.
 - Detailed routing took 88 minutes and ended with one violation after 64
-  iterations. Its antenna check, which the kit's rules make empty, then ran
-  for over ten minutes.
+  iterations. The flow's antenna check after it, which has no rules to judge
+  on this kit, then ran for over 35 minutes with the routed database only in
+  memory (gdb showed ant::AntennaChecker::Impl::checkAntennas). A hook now
+  writes the routed database first and leaves that check out
+  (flow/bbe/route_finish.tcl, b89c9de).
 
 Open
 ~~~~
@@ -266,4 +269,7 @@ Open
   registered ready (a skid register in the output buffer) would take the port
   off that path; it is an RTL change after the freeze.
 - One router violation is left.
+- The final stage (fill, extraction, GDS) and the top's whole sign-off run
+  had not started when this record was written, since the run above was
+  still in its antenna check.
 
