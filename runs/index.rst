@@ -173,12 +173,23 @@ the standard-cell area over the core (utilization), macros aside.
    * - top-route-2
      - d8a2a16
      - bbe
-     - detailed route
-     -
-     -
-     -
+     - GDS, extracted
+     - +4.6
+     - 0
+     - -0.9 (FF)
      - 0
      - 1 router violation
+     - 39,547 um2 incl. macros (58.7%)
+     - top_route.rst
+   * - top-signoff-1
+     - d8a2a16
+     - bbe
+     - whole sign-off run, unfinished at landing
+     - met
+     - 0
+     - -2.4 (FF)
+     - 0
+     - not reported yet
      -
      - top_route.rst
    * - top-place-1-dp-fail

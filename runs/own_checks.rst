@@ -23,7 +23,19 @@ all twelve chains:
     5106 shift cycles at 10 ns, 0 of 12 chains failed
     SCAN SHIFT PASS
 
-Not run: flat timing and the clock-tree check across both levels, which read
-the top's final netlist and SPEF; the top's final database did not exist
-when this was written. The four-state simulation (make xcheck) passed on
+Flat timing and the clock-tree check across both levels ran on the top's and
+the slice's final netlists with the flow's extracted SPEF (one extraction,
+read for both corners):
+
+::
+
+    PASS flat timing SS: setup 5.0 ps (crossing 118.6 ps), hold 17.0 ps (crossing 37.2 ps)
+    FAIL flat timing FF: hold -0.9 ps (crossing 11.2 ps)
+    FAIL clock tree SS: insertion 642.9 ps (limit 600.0), skew 58.1 ps (limit 100.0), port registers within 18.8 ps of the mean (target 25.0)
+    PASS clock tree FF: skew 55.4 ps (limit 100.0), port registers within 19.4 ps of the mean (target 25.0)
+
+The FF hold misses are an SRAM data input (u_feeder.g_pair[1].g_bank[0]
+wd_in[5], -0.9 ps, on the SRAM's typical-only model) and u_loader.beat[9]
+from trap_data (-0.3 ps). The first pass's -185 ps from the slices' row_out
+into the output row register is now +11.2 ps. The four-state simulation (make xcheck) passed on
 e2f9307's RTL (422 clk_core cycles, 0 failures).

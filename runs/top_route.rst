@@ -269,7 +269,15 @@ Open
   registered ready (a skid register in the output buffer) would take the port
   off that path; it is an RTL change after the freeze.
 - One router violation is left.
-- The final stage (fill, extraction, GDS) and the top's whole sign-off run
-  had not started when this record was written, since the run above was
-  still in its antenna check.
+- The final stage then ran (fill, extraction, GDS): setup +4.6 ps at SS and
+  hold -0.9 ps at FF on the flow's extraction (runs/bbe_route2_summary.txt,
+  runs/bbe_route2.png). The whole sign-off run on it was still running at
+  the end of the session. Its reported checks: lock, placement, size,
+  design, grid, bench, equiv, macros, coverage, parasitics and corners pass;
+  setup passes at every corner and mode; structure (17 constant outputs and
+  41 unread inputs, the unused bits of the register port, not yet listed
+  under [[allow]]), crossings (125 crossings with no [[crossing]] entry),
+  electrical (scan_en drives 8,411 SE pins with no buffer tree, and two scan
+  outputs have no port buffer) and hold (-2.4 ps at FF from trap_data[9])
+  fail. Each stands in signoff/pending.
 
