@@ -273,11 +273,14 @@ Open
   hold -0.9 ps at FF on the flow's extraction (runs/bbe_route2_summary.txt,
   runs/bbe_route2.png). The whole sign-off run on it was still running at
   the end of the session. Its reported checks: lock, placement, size,
-  design, grid, bench, equiv, macros, coverage, parasitics and corners pass;
+  design, grid, bench, equiv, macros, coverage, parasitics, corners,
+  gatesim, power, rtl, exceptions, constrained, sdc and lvs pass;
   setup passes at every corner and mode; structure (17 constant outputs and
   41 unread inputs, the unused bits of the register port, not yet listed
   under [[allow]]), crossings (125 crossings with no [[crossing]] entry),
   electrical (scan_en drives 8,411 SE pins with no buffer tree, and two scan
-  outputs have no port buffer) and hold (-2.4 ps at FF from trap_data[9])
-  fail. Each stands in signoff/pending.
+  outputs have no port buffer), clocks (slew 93.1 ps at TT against 60 ps on
+  60 clock pins of the row register's gate copies) and hold (-2.4 ps at FF
+  from trap_data[9]) fail. IR, DRC and mutants had not reported. Each miss
+  stands in signoff/pending.
 

@@ -16,8 +16,9 @@ signed off: its whole sign-off run at d8a2a16 ends in SIGNOFF PASS (26 checks
 passed, eight not applicable). The top `bbe` is routed to GDS on the slice's
 final views with its second clock tree. Its whole sign-off run at d8a2a16 was
 still running at the end of the session: setup passes at every corner and
-mode, and the misses reported so far are listed in `signoff/pending` (hold
--2.4 ps at FF on one input, the top's missing scan_en tree, and
+mode, LVS, equivalence and gate-level simulation pass, and the misses
+reported so far are listed in `signoff/pending` (hold -2.4 ps at FF on one
+input, the top's missing scan_en tree, clock slew on 60 pins at TT, and
 configuration entries for crossings and unused register bits not yet
 written). The top misses the 600 ps insertion limit at 642.9 ps.
 
