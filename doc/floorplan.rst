@@ -23,7 +23,12 @@ Measured at placement
 The first synthesis came in far from the estimates: the slice at 9,537 cells
 (1,272 um2) and the top's own logic at 42,134 cells (see the sizing record in
 runs/). The outlines were re-derived from those figures, by the same steps as
-the planned derivation below.
+the planned derivation below. The planned sizes are corrected to 10,000 cells
+for the slice and 52,000 for the top's own logic (50,796 after the second
+review's register list), and the outlines are held to at most 2,960 um2 for
+the slice die (58% of the routed slice at the core height of 65.34 um) and
+71,000 um2 for the top die (eight slices, channels of at most 12 um and the
+90 um band). The outlines below come to 2,887 and 68,630 um2.
 
 ======================= ======================================= =====================
 item                    arithmetic                              figure
@@ -379,6 +384,10 @@ slice   22,000         7,040
 top     14,000         4,480
 engine  190,000        60,800
 ======= ============== ============
+
+The table uses the requirements' estimates. At the corrected planned sizes
+(slice 10,000, top 52,000, engine 132,000) the same 32% comes to 3,200, 16,640
+and 42,240 cells.
 
 We expect the slice's SLVT share to go first to its two loops, the accumulate
 add with its bypass multiplexer and the boolean step through the 16:1 read

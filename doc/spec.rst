@@ -429,9 +429,15 @@ behind them:
 ================================= ==============================================
 item                              figure
 ================================= ==============================================
-slice outline                     42.77 x 67.50 um (1:1.6), core 2,653 um2, sized
-                                  for 58% routed utilization
-top outline                       414.3 x 165.7 um (2.50:1)
+planned sizes                     slice 10,000 cells, top 52,000 of its own, as
+                                  corrected at the first synthesis with two spans
+                                  a cycle (the requirements' estimates were 22,000
+                                  and 14,000)
+slice outline                     42.77 x 67.50 um (1:1.6), die 2,887 um2 against
+                                  at most 2,960, core 2,653 um2, sized for 58%
+                                  routed utilization
+top outline                       414.3 x 165.7 um (2.50:1), die 68,630 um2
+                                  against at most 71,000
 SRAM band                         90 um, set by the 84 um upright 256 x 128 SRAMs
 channels between slices           9.65 and 10.22 um, at most 12 um
 slice routing                     M1 to M6, supply on M6

@@ -115,6 +115,17 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 beyond the stock markers
      - 59.5%
      - slice_route.rst
+   * - slice-signoff-4
+     - a8faee6 with the locked limits of milestone 3
+     - bbe_slice
+     - whole sign-off run on the corrected planned size (10,000 cells) and the outline goal (2,960 um2), SIGNOFF PASS, 28 checks
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 59.5%, die 2,886.8 um2
+     - slice_route.rst
    * - top-place-1
      - 5ac4255
      - bbe

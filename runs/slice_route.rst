@@ -230,3 +230,20 @@ Open
   at the SE pins.
 - Insertion and skew across both levels are left to the project's flat
   clock script, which needs the top's routed database.
+
+Sign-off on the corrected limits (slice-signoff-4)
+--------------------------------------------------
+
+The locked limits now give the slice a planned size of 10,000 cells (it was
+44,000) and a goal of at most 2,960 um2 for the die. The whole sign-off run
+on the same final database (a8faee6 with the new limits) ends in SIGNOFF
+PASS with 28 checks passed:
+
+::
+
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... synth_cells=9537 die_area_um2=2886.8 core_area_um2=2653.3 ...
+    SIGNOFF PASS bbe_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other figure is that of slice-signoff-3.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.0
@@ -65,3 +65,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 71000

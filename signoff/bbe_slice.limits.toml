@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 10000
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2960
