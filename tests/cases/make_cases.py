@@ -496,8 +496,29 @@ def reset_core():
     case.core_release()
     case.tile([rect(0, 0, 6, 2000, 9000), rect(0, 1, 12, 8000, 15000), rect(0, 4, 9, 0, 3000)], stripe_end=True)
     case.idle()
+
+    # A one-cycle reset in mid-tile, while a span pair is issued in every cycle, then a program that reads
+    # all four layers over rows where most layers have no span. Both layer sets must read 0 there.
+    case.switch(WORKLOAD_PROGRAM, WORKLOAD_CONTROL, idle=True)
+    case.tile(workload_tile(case, 0))
+    case.command(OP_WAIT_OUT, case.tile_first + 40)
+    case.core_reset(hold=0)
+    case.core_release()
+    case.switch(WORKLOAD_PROGRAM, WORKLOAD_CONTROL, idle=True)
+    case.tile(sparse_layer_tile(), stripe_end=True)
+    case.idle()
     case.read(STATUS, STATUS_ALL)
     return case
+
+
+def sparse_layer_tile():
+    """Layer 1 alone at the west of rows 0 and 1, then one layer at a time, so that a layer left valid
+    by a reset would show: layers 0 to 2 in the empty columns and layer 3 against layer 1."""
+    return [rect(1, 0, 8, 0, 6000),
+            rect(3, 16, 24, 4000, 9000),
+            rect(1, 24, 32, 0, 6000),
+            rect(0, 40, 44, 2000, 12000),
+            rect(2, 48, 256, 9000, EDGE_MAX)]
 
 
 def reset_cfg():
