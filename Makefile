@@ -174,6 +174,7 @@ slice-route-record:
 
 -include flow/bbe/bbe.mk
 include flow/lib/eco.mk
+include flow/lib/handoff.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -397,6 +398,7 @@ help:
 	@echo "slice-eco top-eco                                    ECO stage on the routed database (eco variant)"
 	@echo "signoff                                              every level to GDS, sign-off and own checks"
 	@echo "own-checks own-checks-bad                            the project's own checks and their bad cases"
+	@echo "handoff handoff-check handoff-check-bad              hand-off views in build/handoff, their read-back check, bad cases"
 	@echo "scan-shift scan-shift-bad xcheck xcheck-bad          scan shift and four-state reset simulations"
 	@echo "ci                                                   the landing checks that .ci/run calls"
 	@echo "NUM_CORES=$(NUM_CORES) by default"

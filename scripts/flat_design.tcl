@@ -2,19 +2,7 @@
 # One corner a session, as sign-off times them. The SRAMs have a typical
 # view only, which stands in at every corner with the SDC's 10% derate.
 set corner $::env(FLAT_CORNER)
-if { $corner ni {SS FF} } {
-  error "FLAT_CORNER is $corner, not SS or FF"
-}
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach part [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SEQ_${vt}VT_${corner}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
-    read_liberty $library_dir/asap7sc7p5t_$part
-  }
-}
-read_liberty $library_dir/fakeram_256x128.lib
-read_liberty $library_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] ../flow/lib/corner_libraries.tcl]
 
 # NETLISTS
 # The slice netlist defines bbe_slice, so the top links its eight copies as
