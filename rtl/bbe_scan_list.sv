@@ -35,6 +35,12 @@ module bbe_scan_list #(
   logic [Slots-1:0]        live;
   logic [Slots-1:0]        pending;          // last row not yet back from the SRAM
   logic [Slots-1:0]        candidate;
+  localparam int Groups = Slots / 4;
+
+  logic [Groups-1:0][2:0]  group_count;      // at most zero, one and two available in four slots
+  logic                    none_pending;     // no candidate waits for its last row
+  logic [Groups-1:0][2:0]  group_flags;
+  logic [2:0]              available_count;  // at most zero, one and two available
   logic [5:0]              last [Slots];
   logic [100:0]            trapezoid [Slots];
 
@@ -42,7 +48,6 @@ module bbe_scan_list #(
   logic [Slots-1:0]        ends_now;
   logic [Slots-1:0]        lowest_available;
   logic [Slots-1:0]        second_available;
-  logic [2:0]              available_count;  // at most zero, one and two available
 
   logic [Slots-1:0]        free;
   logic [Slots-1:0]        free_low [2];     // first and second free slot from the bottom
@@ -66,6 +71,8 @@ module bbe_scan_list #(
   logic [Slots-1:0]        occupied_next;
   logic [Slots-1:0]        live_next;
   logic [Slots-1:0]        pending_next;
+  logic [Slots-1:0]        candidate_next;
+  logic [Slots-1:0]        available_next;
   logic                    state_clk;
   logic [1:0][100:0]       read_next;
 
@@ -77,22 +84,23 @@ module bbe_scan_list #(
     return bits & ~seen;
   endfunction
 
+  // Flags for at most zero, one and two set bits of two parts together
+  function automatic logic [2:0] merged(input logic [2:0] low, input logic [2:0] high);
+    return {(low[0] && high[2]) || (low[1] && high[1]) || (low[2] && high[0]),
+            (low[0] && high[1]) || (low[1] && high[0]),
+            low[0] && high[0]};
+  endfunction
+
   // Flags for at most zero, one and two set bits
   function automatic logic [2:0] at_most(input logic [Slots-1:0] bits);
-    logic [Slots-1:0] one;
-    logic [Slots-1:0] two;
-    logic [Slots-1:0] three;
-    one = bits;
-    two = '0;
-    three = '0;
+    logic [Slots-1:0][2:0] flags;
+    for (int s = 0; s < Slots; s++)
+      flags[s] = {2'b11, !bits[s]};
     for (int width = Slots / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        three[i] = three[2 * i] | three[2 * i + 1] | (two[2 * i] & one[2 * i + 1]) | (one[2 * i] & two[2 * i + 1]);
-        two[i] = two[2 * i] | two[2 * i + 1] | (one[2 * i] & one[2 * i + 1]);
-        one[i] = one[2 * i] | one[2 * i + 1];
-      end
+      for (int i = 0; i < width; i++)
+        flags[i] = merged(flags[2 * i], flags[2 * i + 1]);
     end
-    return {!three[0], !two[0], !one[0]};
+    return flags[0];
   endfunction
 
   function automatic logic [Slots-1:0] highest(input logic [Slots-1:0] bits);
@@ -108,12 +116,20 @@ module bbe_scan_list #(
   // read order, so the layers keep the order of the loaded entries and the
   // pairing sees the same layer pattern as from the banks.
   always_comb begin
+    group_flags = group_count;
+    for (int width = Groups / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++)
+        group_flags[i] = merged(group_flags[2 * i], group_flags[2 * i + 1]);
+    end
+    available_count = group_flags[0];
+  end
+
+  always_comb begin
     available = candidate & ~pending;
     for (int s = 0; s < Slots; s++)
       ends_now[s] = last[s] == row;
     lowest_available = lowest(available);
     second_available = lowest(available & ~lowest_available);
-    available_count = at_most(available);
   end
 
   assign pick_valid[0] = want[0] && !available_count[0];
@@ -129,7 +145,7 @@ module bbe_scan_list #(
   // The row can end only when every entry of the row in the list is picked
   // by this cycle's free lanes and none waits for its last row.
   always_comb begin
-    done = (candidate & pending) == '0;
+    done = none_pending;
     case (want)
       2'b00:   done = done && available_count[0];
       2'b11:   done = done && available_count[2];
@@ -191,6 +207,8 @@ module bbe_scan_list #(
     occupied_next = (occupied & ~fill_dropped & ~(drop_valid ? drop_slot : '0)) | taken | late_taken;
     live_next = (live & ~fill_dropped & ~(picked & ends_now)) | taken | late_taken;
     pending_next = (pending & ~filled) | taken;
+    candidate_next = row_load ? live_next : candidate & ~picked & ~fill_dropped;
+    available_next = candidate_next & ~pending_next;
   end
 
   bbe_clock_gate u_state_gate (
@@ -200,20 +218,25 @@ module bbe_scan_list #(
     .gated_clk   (state_clk)
   );
 
+  // The count flags of each group of four slots are kept as registers,
+  // worked out from the next state. That keeps most of the list's count off
+  // the row-load broadcast, and the rest off the next-state logic.
   always_ff @(posedge state_clk) begin
     if (!rst_n || tile_load) begin
       occupied <= '0;
       live <= '0;
       pending <= '0;
       candidate <= '0;
+      group_count <= {Groups{at_most('0)}};
+      none_pending <= 1'b1;
     end else begin
       occupied <= occupied_next;
       live <= live_next;
       pending <= pending_next;
-      if (row_load)
-        candidate <= live_next;
-      else
-        candidate <= candidate & ~picked & ~fill_dropped;
+      candidate <= candidate_next;
+      for (int g = 0; g < Groups; g++)
+        group_count[g] <= at_most(Slots'(available_next[4 * g +: 4]));
+      none_pending <= (candidate_next & pending_next) == '0;
     end
   end
 
