@@ -107,7 +107,8 @@ set slice_pins [lsort -command { apply {{a b} { expr { [pin_x $a] < [pin_x $b] ?
 # TRUNK
 # From the corner pin north along the west edge into the channel between the
 # SRAM band and the slices, then east to the middle of the slice row.
-# Repeaters stand at most 80 um apart.
+# Repeaters stand at most 120 um apart. At 80 um the second layout's trunk
+# and spine took eight BUFx24 stages and 413 ps at SS to the leaves.
 set slice_bottom [tcl::mathfunc::min {*}[lmap iterm $slice_pins {
   ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin] }]]
 set sram_top [tcl::mathfunc::max {*}[lmap iterm $sram_pins {
@@ -119,7 +120,7 @@ set corner_x [ord::dbu_to_microns [$pin_box xCenter]]
 set corner_y [ord::dbu_to_microns [$pin_box yMax]]
 set slice_xs [lmap iterm $slice_pins { pin_x $iterm }]
 set middle_x [expr { ([lindex $slice_xs 0] + [lindex $slice_xs end]) / 2 }]
-set east_steps [expr { int(ceil(($middle_x - $corner_x) / 80.0)) }]
+set east_steps [expr { int(ceil(($middle_x - $corner_x) / 120.0)) }]
 
 set trunk_nets [list $clock_net]
 lappend trunk_nets [clock_buffer clock_trunk_0 $corner_x [expr { $corner_y + 1.0 }] [lindex $trunk_nets end]]
@@ -130,25 +131,27 @@ for {set step 1} {$step < $east_steps} {incr step} {
 }
 
 # SPINE
-# A binary tree along the channel from the middle to one leaf under each
-# slice clock pin: a buffer at the middle of the leaves it feeds, three levels
-# for eight leaves. Every leaf sees the same buffers and the same wire.
-set leaf_nets {}
-proc spine {name xs input_net y} {
-  upvar leaf_nets leaf_nets
-  upvar trunk_nets trunk_nets
-  set x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
-  set net [clock_buffer $name $x $y $input_net]
-  if { [llength $xs] == 1 } {
-    lappend leaf_nets $net
-    return
-  }
-  lappend trunk_nets $net
-  set half [expr { [llength $xs] / 2 }]
-  spine ${name}_0 [lrange $xs 0 [expr { $half - 1 }]] $net $y
-  spine ${name}_1 [lrange $xs $half end] $net $y
+# The root at the middle of the slice row drives one buffer for each pair of
+# slices, and each of those drives the two leaves under its slices' clock
+# pins, so every leaf sees the same three buffers and about the same wire.
+# The binary spine of the earlier layouts had one level more.
+proc mean_of {values} {
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
-spine clock_spine $slice_xs [lindex $trunk_nets end] $trunk_y
+set root_net [clock_buffer clock_spine $middle_x $trunk_y [lindex $trunk_nets end]]
+lappend trunk_nets $root_net
+set leaf_nets {}
+for {set first 0} {$first < [llength $slice_xs]} {incr first 2} {
+  set pair [expr { $first / 2 }]
+  set xs [lrange $slice_xs $first [expr { $first + 1 }]]
+  set pair_net [clock_buffer clock_spine_$pair [mean_of $xs] $trunk_y $root_net]
+  lappend trunk_nets $pair_net
+  set leaf 0
+  foreach x $xs {
+    lappend leaf_nets [clock_buffer clock_spine_${pair}_$leaf $x $trunk_y $pair_net]
+    incr leaf
+  }
+}
 
 # COLUMNS
 # Each leaf drives the top's flops and clock gates below its slice, so no
@@ -185,7 +188,12 @@ detailed_placement
 # gated nets have no tree of their own, so clock_repair.tcl balances the
 # register groups instead.
 set clock_nets [concat [lmap net $leaf_nets { $net getName }] [[[$block findBTerm clk_cfg] getNet] getName]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $clock_nets]
+# The builder takes the clock gates for macros and by default clusters them
+# four at a time over up to 168 um. In the first trial of this spine the
+# latest group's gate sat behind a cluster buffer whose wire took 52 ps, so
+# gates are clustered over at most 25 um.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $clock_nets \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 25]
 if { [info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne "" } {
   lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
 }

@@ -2,6 +2,7 @@
 # own name. ORFS sources the hooks inside a procedure, so the masters are global.
 set ::clock_buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set ::clock_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set ::clock_group_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc clock_buffer {name x y input_net {master ""}} {
   if { $master eq "" } {

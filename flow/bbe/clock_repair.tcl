@@ -25,7 +25,9 @@ proc early_arrival {pin} {
 # The registers are grouped by the cell that drives their clock pins (a leaf
 # buffer of a column's tree or a clock gate). Every group is brought up to the
 # latest group's mean arrival at SS by a chain of delay buffers of its own,
-# which keeps the other loads of its driver where they are. A gate's chain
+# which keeps the other loads of its driver where they are. The last buffer
+# of a chain that drives registers is a BUFx12f. In the first trial of this
+# tree a BUFx4f driving 15 flops took 45 ps and made the latest flop. A gate's chain
 # goes ahead of its clock pin, so that the gate's clock comes as late as
 # possible for the enable path, which the first run missed by 76 ps.
 set top_clocks [get_pins -of_objects [get_cells -of_objects [all_registers -clock clk_core -clock_pins] \
@@ -52,7 +54,11 @@ proc delay_group {name pins count} {
   set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
   set net [[lindex $iterms 0] getNet]
   for {set step 0} {$step < $count} {incr step} {
-    set net [clock_buffer ${name}_$step $x $y $net $::clock_delay_master]
+    set master $::clock_delay_master
+    if { $step == $count - 1 && [llength $iterms] > 1 } {
+      set master $::clock_group_master
+    }
+    set net [clock_buffer ${name}_$step $x $y $net $master]
   }
   foreach iterm $iterms {
     $iterm disconnect
@@ -82,13 +88,15 @@ proc balance_round {round clocks target} {
 }
 
 # TAPS
-# A slice or SRAM clock pin gets a buffer of its own beside the pin, which
-# keeps the pin's load and the wire to it off the flops' leaf nets. The buffer
-# hangs on the node within reach whose arrival, plus that buffer (about
-# 30 ps) and the wire to the pin at wire_delay ps/um, comes latest without
-# passing the target, and delay buffers make up the rest. arrival is
-# late_arrival (SS) or early_arrival (FF).
-proc tap_clock_pin {iterm name target arrival drivers reach wire_delay} {
+# An SRAM clock pin gets a buffer of its own beside the pin (tap_delay about
+# 30 ps), which keeps the pin's load and the wire to it off the flops' leaf
+# nets. A slice pin hangs on a spine or trunk net directly (tap_delay 0),
+# since those nets carry no flops and the slices set the latest arrival. The
+# pin goes to the node within reach whose arrival, plus the tap and the wire
+# to the pin at wire_delay ps/um, comes latest without passing the target, and
+# delay buffers make up the rest. arrival is late_arrival (SS) or
+# early_arrival (FF).
+proc tap_clock_pin {iterm name target arrival drivers reach wire_delay tap_delay} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set before {}
   set after {}
@@ -98,7 +106,7 @@ proc tap_clock_pin {iterm name target arrival drivers reach wire_delay} {
     if { $distance > $reach } {
       continue
     }
-    set expected [expr { [$arrival [get_pins [[$driver getInst] getName]/Y]] + 30.0 + $wire_delay * $distance }]
+    set expected [expr { [$arrival [get_pins [[$driver getInst] getName]/Y]] + $tap_delay + $wire_delay * $distance }]
     if { $expected <= $target } {
       lappend before [list $expected $driver]
     } else {
@@ -110,7 +118,11 @@ proc tap_clock_pin {iterm name target arrival drivers reach wire_delay} {
   } else {
     set best [lindex [lsort -real -index 0 $after] 0 1]
   }
-  $iterm connect [clock_buffer $name [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] [$best getNet]]
+  if { $tap_delay > 0 } {
+    $iterm connect [clock_buffer $name [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] [$best getNet]]
+  } else {
+    $iterm connect [$best getNet]
+  }
   estimate_parasitics -placement
 
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -159,7 +171,7 @@ set slice_target [expr { [tcl::mathfunc::max {*}[dict values [group_means [regis
 set index 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "bbe_slice" } {
-    tap_clock_pin [$inst findITerm clk_core] clock_slice_$index $slice_target late_arrival $trunk_drivers 150.0 0.45
+    tap_clock_pin [$inst findITerm clk_core] clock_slice_$index $slice_target late_arrival $trunk_drivers 40.0 0.5 0.0
     incr index
   }
 }
@@ -198,7 +210,7 @@ foreach inst [$block getInsts] {
     }
   }
   set target [expr { [mean [lmap pin $flop_clocks { early_arrival $pin }]] - [dict get $advance [$master getName]] }]
-  tap_clock_pin [$inst findITerm clk] clock_sram_$index $target early_arrival $tree_drivers 80.0 0.25
+  tap_clock_pin [$inst findITerm clk] clock_sram_$index $target early_arrival $tree_drivers 80.0 0.25 30.0
   incr index
 }
 incr padded [balance_round 2 $top_clocks $balance_target]
@@ -206,6 +218,9 @@ set arrivals [lmap pin $top_clocks { late_arrival $pin }]
 utl::info FLW 921 "[dict size [register_groups $top_clocks]] register groups balanced to\
   [format %.1f $balance_target] ps at SS with $padded delay buffers: flops at\
   [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps."
+detailed_placement
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only once the

@@ -67,6 +67,12 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BBE_FLOW)/scan_stitch.tcl
+# Repair aims 20% inside the slew and capacitance limits, here and at global
+# route, which reads the same settings. The third layout was repaired to the
+# limits on global-route wires, and detailed routing lengthened the band's
+# high-fanout nets past them on 131 pins at SS (worst 430 ps against 320).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,9 +99,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BBE_FLOW)/route_finish.tcl
 # The first routed top lost 12 ps of hold at FF from global route to
 # sign-off on an input path (trap_data[9], -2.4 ps against the 10 ps margin
-# of the earlier stages), so repair at global route uses 20 ps.
+# of the earlier stages), so repair at global route uses 14 ps. The third
+# layout's 20 ps cost 7,024 buffers and an hour, nearly all on scan hops.
 export PRE_GLOBAL_ROUTE_TCL = $(BBE_FLOW)/route_hold.tcl
-export ROUTE_HOLD_MARGIN = 20
+export ROUTE_HOLD_MARGIN = 14
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's

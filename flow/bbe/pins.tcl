@@ -66,3 +66,5 @@ set top_chains [lmap chain {8 9 10 11} { list "scan_in\[$chain\]" "scan_out\[$ch
 set scan_names [concat scan_en {*}$top_chains]
 set scan_from [expr { [$die xMin] + [$die dx] * 2 / 5 }]
 spread_pins south_pool south M5 $scan_names $scan_from [expr { $scan_from + [microns 25.0] }]
+
+source [file join [file dirname [info script]] seam_straps.tcl]
