@@ -21,10 +21,12 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
+# The ECO stage's choice between the base and eco variants (make
+# top-signoff-files)
 [files]
 synth = "build/bbe/results/asap7/bbe/base/1_2_yosys.v"
-odb = "build/bbe/results/asap7/bbe/base/6_final.odb"
-gds = "build/bbe/results/asap7/bbe/base/6_final.gds"
+odb = "build/bbe/results/asap7/bbe/signoff/6_final.odb"
+gds = "build/bbe/results/asap7/bbe/signoff/6_final.gds"
 
 [[mode]]
 name = "func"

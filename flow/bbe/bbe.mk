@@ -1,10 +1,10 @@
 # TOP LEVEL
 # Each stage restarts only on the scripts that it runs.
 TOP_FLOW := $(ROOT)/flow/bbe
-top_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,scan_swap.tcl macros.tcl pdn.tcl pins.tcl) \
+top_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,scan_swap.tcl macros.tcl pdn.tcl pins.tcl seam_straps.tcl) \
   $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/pins.tcl
 top_PLACE_INPUTS = $(TOP_FLOW)/scan_stitch.tcl $(ROOT)/flow/lib/scan_stitch.tcl
-top_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,clock.tcl clock_buffers.tcl clock_repair.tcl scan_enable.tcl) \
+top_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,clock.tcl clock_buffers.tcl clock_repair.tcl scan_enable.tcl scan_restitch.tcl) \
   $(ROOT)/flow/lib/fanout_tree.tcl
 $(eval $(call orfs_level,bbe,top))
 
@@ -25,9 +25,10 @@ top-final: top-route
 	@$(call refresh_stage,$(top_WORK),final,$(top_FINAL_INPUTS) $(top_WORK)/final.cfg,$(top_RESULTS)/6_1_fill.odb)
 	$(top_RUN) finish
 
-# The whole sign-off run on the final database. The slice's own run must have
-# passed or be open (its report under build/signoff/bbe_slice).
-top-signoff: top-final
+# The whole sign-off run on the variant that top-signoff-files chooses. The
+# slice's own run must have passed or be open (its report under
+# build/signoff/bbe_slice).
+top-signoff: top-signoff-files
 	signoff run signoff/bbe.toml -j $(NUM_CORES) --out build/signoff/bbe
 
 # SLICE VIEWS
@@ -87,15 +88,20 @@ top-early-synth: top-synth
 
 # SIGN-OFF OF BOTH LEVELS
 # From a clean checkout: the slice to GDS and its sign-off run, then the top,
-# whose synthesis waits for views written from the final slice, its sign-off
-# run and the project's own checks and simulations. A failing level does not stop the next,
-# and the target fails at the end if any step failed.
+# whose synthesis waits for views written from the final slice, its ECO
+# stage, its sign-off run on the variant chosen, the project's own checks and
+# simulations, and the hand-off views with their check. The slice is signed
+# off on its base variant, which its views and GDS in the top are written
+# from. A failing step does not stop the next, and the target fails at the
+# end if any step failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-final || status=1; \
 	signoff run signoff/bbe_slice.toml -j $(NUM_CORES) --out build/signoff/bbe_slice || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	$(MAKE) --no-print-directory top-signoff-files || status=1; \
 	signoff run signoff/bbe.toml -j $(NUM_CORES) --out build/signoff/bbe || status=1; \
 	$(MAKE) --no-print-directory own-checks scan-shift xcheck || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
 	exit $$status

@@ -1,297 +1,217 @@
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
 
-set margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 12 }]
+set ::env(ECO_HOLD_MARGIN) [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 12 }]
+set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 3 }]
 set results $::env(RESULTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set library [file dirname [file normalize [info script]]]
 
-# TIMING AT ONE CORNER
-# The ECO session starts this script once a corner with ECO_CORNER set. The
-# session loads that corner's libraries alone, as sign-off does, extracts the
-# database unless the SPEF is there already, and writes its figures for the
-# ECO session to read.
-# The level's SDC is read again once the wires are annotated, as sign-off
-# reads it. Its port budgets count from the mean clock arrival, which
-# 5_route.sdc fixed at global routing, and the slice's setup read 3 ps worse
-# with that.
-if { [env_var_exists_and_non_empty ECO_CORNER] } {
-  set ::env(CORNERS) $::env(ECO_CORNER)
-  load_design $::env(ECO_DB) 5_route_base.sdc
-  set_propagated_clock [all_clocks]
-  if { ![file exists $::env(ECO_SPEF)] } {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(ECO_SPEF)
-  }
-  read_spef $::env(ECO_SPEF)
-  set ::clock_tree_built 1
-  source $::env(SDC_FILE)
-
-  set under [llength [find_timing_paths -path_delay min -slack_max $margin \
-    -group_path_count 1000000 -endpoint_path_count 1]]
-  set slews [sta::max_slew_violation_count]
-  set worst_slew 0
-  if { $slews > 0 } {
-    set worst_slew [expr { [sta::max_slew_check_limit] - [sta::max_slew_check_slack] }]
-  }
-  set out [open $::env(ECO_FIGURES) w]
-  puts $out [list setup_wns [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
-    hold_wns [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min] under $under \
-    slews $slews worst_slew $worst_slew]
-  close $out
-
-  set report $::env(ECO_REPORT)
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $report
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
-  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
-  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
-  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
-  exit
+# Runs one OpenROAD session on a script of this folder with its own log, and
+# returns 1 if it failed
+proc session { script log } {
+  global library
+  return [catch { exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $library/$script >& $::env(LOG_DIR)/$log }]
 }
 
 # Times a database of the results folder in one session a corner, prints a
-# line a corner, and returns the count of hold endpoints under the margin,
-# the count of corners that miss setup and the count of slew violations.
-set script [file normalize [info script]]
+# line a corner and returns the figures by corner. The first corner extracts
+# the database and the others read its SPEF.
 proc time_corners { db label } {
-  global script margin
   set ::env(ECO_DB) $db
   set ::env(ECO_SPEF) $::env(OBJECTS_DIR)/5_4_eco_$label.spef
   file delete $::env(ECO_SPEF)
-  set under 0
-  set setup_misses 0
-  set slews 0
+  set figures {}
   foreach corner $::env(CORNERS) {
     set ::env(ECO_CORNER) $corner
     set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/5_4_eco_${label}_$corner.txt
     set ::env(ECO_REPORT) $::env(REPORTS_DIR)/5_4_eco_${label}_$corner.rpt
-    set log $::env(LOG_DIR)/5_4_eco_${label}_$corner.log
     set start [clock seconds]
-    if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >& $log }] } {
-      unset ::env(ECO_CORNER)
-      error "ECO: timing of $db at $corner failed, see $log"
+    if { [session eco_timing.tcl 5_4_eco_${label}_$corner.log] } {
+      error "ECO: timing of $db at $corner failed, see 5_4_eco_${label}_$corner.log"
     }
     set file [open $::env(ECO_FIGURES)]
-    set figures [read -nonewline $file]
+    set corner_figures [read -nonewline $file]
     close $file
-    puts [format "ECO %-6s %-5s setup WNS %7.1f TNS %8.1f  hold WNS %6.1f TNS %7.1f ps  %d hold endpoints under %g ps  %d slew violations, worst %.0f ps  %d s" \
-      $label $corner [dict get $figures setup_wns] [dict get $figures setup_tns] \
-      [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures under] $margin \
-      [dict get $figures slews] [dict get $figures worst_slew] [expr { [clock seconds] - $start }]]
-    incr under [dict get $figures under]
-    incr slews [dict get $figures slews]
-    if { [dict get $figures setup_wns] < 0 } {
-      incr setup_misses
-    }
+    puts [format "ECO %-6s %-5s setup WNS %7.1f TNS %8.1f  hold WNS %6.1f TNS %7.1f ps  %d hold endpoints under %g ps  %d slew violations, worst %.0f ps  %d capacitance violations  %d s" \
+      $label $corner [dict get $corner_figures setup_wns] [dict get $corner_figures setup_tns] \
+      [dict get $corner_figures hold_wns] [dict get $corner_figures hold_tns] \
+      [dict get $corner_figures under] $::env(ECO_HOLD_MARGIN) [dict get $corner_figures slews] \
+      [dict get $corner_figures worst_slew] [dict get $corner_figures caps] \
+      [expr { [clock seconds] - $start }]]
+    dict set figures $corner $corner_figures
   }
   unset ::env(ECO_CORNER)
-  return [list $under $setup_misses $slews]
+  return $figures
 }
 
-# A net's pins as a sorted list of names
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-# Counts the cells added and the cells resized since the masters were taken
-proc count_changes {} {
-  global block masters
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $masters $name] } {
-      incr added
-    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
-      incr resized
+# The figures that decide between the variants: worst setup and hold slack
+# and their totals over the corners, and the limit violations summed
+proc summary { figures violations } {
+  set result [dict create setup_wns 1e9 setup_tns 0 hold_wns 1e9 hold_tns 0 under 0 slews 0 caps 0 \
+    violations $violations]
+  dict for {corner values} $figures {
+    dict with values {
+      dict set result setup_wns [expr { min([dict get $result setup_wns], $setup_wns) }]
+      dict set result hold_wns [expr { min([dict get $result hold_wns], $hold_wns) }]
+      dict incr result under $under
+      dict incr result slews $slews
+      dict incr result caps $caps
+      dict set result setup_tns [expr { [dict get $result setup_tns] + $setup_tns }]
+      dict set result hold_tns [expr { [dict get $result hold_tns] + $hold_tns }]
     }
   }
-  return [list $added $resized]
+  return $result
+}
+
+# The violations of a router report, one key a violation
+proc violations { report } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set keys {}
+  foreach { all type bbox layer } [regexp -all -inline \
+    {violation type: ([^\n]*)\n[^\n]*\n\s*bbox = ([^\n]*) on Layer (\S+)} $text] {
+    lappend keys [list $type $layer $bbox]
+  }
+  if { [llength $keys] != [regexp -all {violation type:} $text] } {
+    error "ECO: [file tail $report] has violations in a form that the stage does not read"
+  }
+  return $keys
 }
 
 # INPUT
-# The base variant's routed database and SDC, copied in as 5_route_base
-set start [clock seconds]
-foreach name {5_route_base.odb 5_route_base.sdc} {
+# The base variant's routed database and SDC, copied in as 5_route_base, and
+# its router report, whose violations the stage inherits and is not judged on
+foreach name {5_route_base.odb 5_route_base.sdc 5_route_base_drc.rpt} {
   if { ![file exists $results/$name] } {
-    error "ECO: $results/$name is missing; copy the base variant's 5_route.odb and 5_route.sdc there first"
+    error "ECO: $results/$name is missing; copy the base variant's 5_route.odb, 5_route.sdc and 5_route_drc.rpt there first"
   }
 }
-file delete $results/5_route.odb $results/5_route.sdc $results/5_route-failed.odb
-lassign [time_corners 5_route_base.odb before] under setup_misses slews
+set start [clock seconds]
+foreach name [glob -nocomplain -directory $results 5_route.* 5_route-failed.* 5_4_eco_*] {
+  file delete $name
+}
+set base_violations [violations $results/5_route_base_drc.rpt]
+puts "ECO: the base variant has [llength $base_violations] router violations"
+set base [summary [time_corners 5_route_base.odb base] [llength $base_violations]]
+set best $base
+set best_db 5_route_base.odb
+set best_label base
 
-if { $under == 0 && $setup_misses == 0 && $slews == 0 } {
-  file copy $results/5_route_base.odb $results/5_route.odb
-  file copy $results/5_route_base.sdc $results/5_route.sdc
-  puts "ECO: no hold endpoint under $margin ps, no slew violation and setup met at every corner,\
-    so 5_route is the base copy"
-  exit
-}
-
-# EDITS
-# Extraction in this session would leave wires that the detailed router
-# reads as broken (DRT-0206 on nets that were not touched), so the edits are
-# timed on the SPEF that the corner sessions wrote.
-set step [clock seconds]
-load_design 5_route_base.odb 5_route_base.sdc
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
-}
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-remove_fillers
-
-set block [ord::get_db_block]
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set masters $name [[$inst getMaster] getName]
-  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
-}
-set connections {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set connections [$net getName] [net_pins $net]
+# ROUNDS
+# Each round repairs the database of the round before, routes the changed
+# nets again and times the result. The rounds stop once nothing is left to
+# repair, when a round changes no cell, or when a round fails (its edits or
+# its routing stop, or the router adds violations).
+set failed ""
+set current $best
+set current_db $best_db
+set current_label $best_label
+for { set round 1 } { $round <= $rounds } { incr round } {
+  if { [dict get $current under] == 0 && [dict get $current setup_wns] >= 0
+       && [dict get $current slews] == 0 && [dict get $current caps] == 0 } {
+    puts "ECO: nothing left to repair after [expr { $round - 1 }] rounds"
+    break
   }
-}
-global_route -start_incremental
-puts "ECO: edit session loaded, [expr { [clock seconds] - $step }] s"
+  set label r$round
 
-# Slew and capacitance
-# The routed wires load their drivers more than the global-route estimate
-# that the flow repaired to, so both limits are repaired with a 10% margin.
-set step [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-lassign [count_changes] added resized
-puts "ECO: repair_design, $added cells added and $resized resized so far, [expr { [clock seconds] - $step }] s"
-
-# Setup
-set step [clock seconds]
-if { [sta::worst_slack -max] < 0 } {
-  repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,buffer,split" -verbose
-}
-lassign [count_changes] added resized
-puts "ECO: setup repair, $added cells added and $resized resized so far, [expr { [clock seconds] - $step }] s"
-
-# Hold
-set step [clock seconds]
-if { $under > 0 } {
-  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-}
-lassign [count_changes] added resized
-puts "ECO: hold repair, $added cells added and $resized resized so far, [expr { [clock seconds] - $step }] s"
-
-# The nets that the repairs made or changed have no parasitics until the
-# after timing extracts them, so these figures are optimistic.
-puts [format "ECO edited, changed nets without parasitics: setup WNS %.1f TNS %.1f  hold WNS %.1f ps  %d slew violations" \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-  [sta::max_slew_violation_count]]
-
-# PLACEMENT
-# Cells that kept their master are locked, so that legalization moves only
-# the new and the resized cells, whose footprint may have grown.
-set step [clock seconds]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Edits
+  set step [clock seconds]
+  set ::env(ECO_INPUT) $current_db
+  set ::env(ECO_INPUT_SPEF) $objects/5_4_eco_$current_label.spef
+  set ::env(ECO_HOLD_UNDER) [dict get $current under]
+  set ::env(ECO_OUTPUT) 5_4_eco_${label}_grt.odb
+  set ::env(ECO_SUMMARY) $objects/5_4_eco_${label}_edits.txt
+  if { [session eco_edit.tcl 5_4_eco_${label}_edit.log] } {
+    set failed "round $round: the edits failed, see 5_4_eco_${label}_edit.log"
+    break
   }
-}
-if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  set file [open $::env(ECO_SUMMARY)]
+  set edits [read -nonewline $file]
+  close $file
+  set edit_time [expr { [clock seconds] - $step }]
+  if { [dict get $edits added] + [dict get $edits swapped] + [dict get $edits resized] == 0 } {
+    puts "ECO: round $round changed no cell, so the rounds stop"
+    break
+  }
 
-# ROUTING
-# A net is drawn again from new guides when it gained or lost a pin, or when
-# a cell on it was resized or moved, because its old wire no longer meets
-# every pin.
-set touched {}
-set changed {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    continue
+  # Routing
+  # A pin without an access point (DRT-1231) stops the router. Its net is
+  # then routed again as well, up to three times.
+  set step [clock seconds]
+  set ::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  set ::env(ECO_OUTPUT) 5_4_eco_$label.odb
+  set ::env(ECO_DRC_REPORT) $::env(REPORTS_DIR)/5_4_eco_${label}_drc.rpt
+  set ::env(ECO_EXTRA_PINS) {}
+  set routed 0
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
+    set log 5_4_eco_${label}_route_$attempt.log
+    if { ![session eco_route.tcl $log] } {
+      set routed 1
+      break
+    }
+    set file [open $::env(LOG_DIR)/$log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if { $pins eq {} } {
+      break
+    }
+    foreach { all pin } $pins {
+      lappend ::env(ECO_EXTRA_PINS) $pin
+    }
+    puts "ECO: round $round, pins without access points: $::env(ECO_EXTRA_PINS)"
   }
-  set place [list {*}[$inst getLocation] [$inst getOrient]]
-  if { [dict get $places $name] ne $place } {
-    incr moved
-    lappend changed $inst
-  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
+  set route_time [expr { [clock seconds] - $step }]
+  if { !$routed } {
+    set failed "round $round: routing failed, see $log"
+    break
   }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  set round_violations [violations $::env(ECO_DRC_REPORT)]
+  set added_violations 0
+  foreach violation $round_violations {
+    if { $violation ni $base_violations } {
+      incr added_violations
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![$net isSpecial] && (![dict exists $connections $name]
-                             || [dict get $connections $name] ne [net_pins $net]) } {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-lassign [count_changes] added resized
-puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again,\
-  [expr { [clock seconds] - $step }] s"
-write_db $results/5_4_eco_grt.odb
 
-set step [clock seconds]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if { [file exists $drc_report] } {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+  # Timing
+  set current [summary [time_corners $::env(ECO_OUTPUT) $label] [llength $round_violations]]
+  set current_db $::env(ECO_OUTPUT)
+  set current_label $label
+  puts [format "ECO round %d: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d hold endpoints under %g ps,\
+%d slew and %d capacitance violations, %d buffers added, %d cells swapped and %d resized, %d nets routed again,\
+%d router violations (%d added), edits %d s, routing %d s" \
+    $round [dict get $current setup_wns] [dict get $current setup_tns] [dict get $current hold_wns] \
+    [dict get $current hold_tns] [dict get $current under] $::env(ECO_HOLD_MARGIN) [dict get $current slews] \
+    [dict get $current caps] [dict get $edits added] [dict get $edits swapped] [dict get $edits resized] \
+    [dict get $edits nets] [llength $round_violations] $added_violations $edit_time $route_time]
+  if { $added_violations > 0 } {
+    set failed "round $round: the router added $added_violations violations, see [file tail $::env(ECO_DRC_REPORT)]"
+    file copy -force $results/$current_db $results/5_route-failed.odb
+    file copy -force $results/5_route_base.sdc $results/5_route-failed.sdc
+    break
+  }
+  set best $current
+  set best_db $current_db
+  set best_label $label
 }
-set routed [design_is_routed]
-puts "ECO: detailed route, $violations violations, [expr { [clock seconds] - $step }] s"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 # OUTPUT
-# A database with routing violations or open nets is written beside the
-# results for a look, and the stage fails once it is timed.
-set output [expr { $violations == 0 && $routed ? "5_route" : "5_route-failed" }]
-write_db $results/$output.odb
-file copy -force $results/5_route_base.sdc $results/$output.sdc
-time_corners $output.odb after
-puts "ECO: $added cells added, $resized resized, $violations routing violations,\
-  [expr { [clock seconds] - $start }] s"
-if { $output ne "5_route" } {
-  error "ECO: $violations routing violations or open nets left, see $drc_report and $output.odb"
+# The last round that did not fail becomes 5_route, and the stage fails only
+# if the first round did. The figures of the base and of that round go to a
+# file that the choice of the variant for sign-off reads.
+file copy -force $results/$best_db $results/5_route.odb
+file copy -force $results/5_route_base.sdc $results/5_route.sdc
+set out [open $results/5_4_eco_figures.txt w]
+foreach { name figures } [list base $base eco $best] {
+  puts $out "$name [dict remove $figures under]"
+}
+close $out
+puts "ECO: 5_route is $best_db, [expr { [clock seconds] - $start }] s"
+if { $failed ne "" } {
+  if { $best_label eq "base" } {
+    error "ECO: $failed"
+  }
+  puts "ECO: $failed, so 5_route is the round before"
 }

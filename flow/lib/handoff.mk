@@ -2,9 +2,10 @@
 # The views that chip integration receives are written to build/handoff from
 # the top's final database, sign-off's extracted SPEF and the slice's views.
 # Every input can be set on the command line, for example the ECO variant's
-# results with HANDOFF_TOP_RESULTS=build/bbe/results/asap7/bbe/eco.
+# results with HANDOFF_TOP_RESULTS=build/bbe/results/asap7/bbe/eco. The top is
+# read from the variant that sign-off reads (make top-signoff-files).
 HANDOFF_DIR ?= $(ROOT)/build/handoff
-HANDOFF_TOP_RESULTS ?= $(top_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(top_SIGNOFF_RESULTS)
 HANDOFF_SLICE_RESULTS ?= $(slice_RESULTS)
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
