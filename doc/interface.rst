@@ -13,7 +13,11 @@ Top-level ports
 
 All ``trap_`` and ``cov_`` signals are sampled and driven on the rising edge of
 ``clk_core``. All ``cfg_`` signals are sampled and driven on the rising edge of
-``clk_cfg``. Outputs come straight from flip-flops.
+``clk_cfg``. Outputs come straight from flip-flops, except trap_ready and
+cov_valid, which are a flip-flop ANDed with the synchronized core reset so
+that both are low while the core is in reset. Inputs are registered at once,
+except cov_ready, which also enables the output registers' clock gates, and
+the cfg\_ inputs, which the port decodes in the cycle that it samples them.
 
 ============== ===== ========= ========================================================
 port           width direction function

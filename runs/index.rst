@@ -5,7 +5,11 @@ RTL freeze is at d8a2a16, whose RTL is that of ce54657: the slice's second
 sign-off run and the top's second layout are of that RTL. Later RTL changes
 carry a reason from a report, a review or a failing test. The first is
 e2f9307, the second design review's fixes (review2.rst), and the top's third
-layout (top-route-3) is built from it. The slice's RTL is the same in both.
+layout (top-route-3) is built from it. The second is d25c5e7, which keeps
+the scan list's count flags as registers (a retiming, proved equal by
+k-induction), with top-signoff-2's worst setup path as its reason; the top's
+fourth layout (top-route-4) is built from it. The slice's RTL is the same in
+all of them.
 
 One row per flow run that decided something. Slack is setup at SS with the
 5% derate and 30 ps uncertainty, in ps; hold is the worst hold slack over SS
@@ -125,6 +129,17 @@ the standard-cell area over the core (utilization), macros aside.
      - 0
      - 0 beyond the stock markers
      - 59.5%, die 2,886.8 um2
+     - slice_route.rst
+   * - slice-signoff-5
+     - 92d384c
+     - bbe_slice
+     - whole sign-off run after the scan-list change (the levels check asks for it), SIGNOFF PASS, 28 checks
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 59.5%
      - slice_route.rst
    * - top-place-1
      - 5ac4255
@@ -258,6 +273,50 @@ the standard-cell area over the core (utilization), macros aside.
      - 1 router violation
      - 42,481 um2 incl. macros (63.1%)
      - top_route.rst
+   * - top-place-4-trial
+     - 3c59678 with a first scan-list version, not committed
+     - bbe
+     - detailed placement with the list's 16-slot count flags registered whole; the tree's repair stopped at -68 ps
+     - -79.7
+     - -1,854.7
+     -
+     -
+     -
+     - 61%
+     - top_route.rst
+   * - top-place-4
+     - 0ed817b
+     - bbe
+     - detailed placement (RTL of d25c5e7)
+     - -31.5
+     - -100.0
+     -
+     -
+     -
+     - 40,890 um2 incl. macros (61%)
+     - top_route.rst
+   * - top-cts-4
+     - 0ed817b
+     - bbe
+     - clock tree, repaired; 910 hold buffers
+     - +0.1
+     - 0
+     - +3.8 (FF)
+     -
+     -
+     - 41,540 um2 incl. macros (61.7%)
+     - top_clock.rst
+   * - top-grt-4
+     - 0ed817b
+     - bbe
+     - global route, repaired (14 ps hold margin); 474 hold buffers, 17 minutes
+     - -9.9
+     - -20.5
+     - +14.0 (flow estimate)
+     - 0
+     -
+     - 41,613 um2 incl. macros (62%)
+     - top_route.rst
    * - top-signoff-2
      - 1e2f813
      - bbe
@@ -267,6 +326,50 @@ the standard-cell area over the core (utilization), macros aside.
      - +3.3 (FF)
      - 0
      - 0 beyond the stock markers; 1 routing spacing violation
+     -
+     - top_route.rst
+   * - top-route-4
+     - 0ed817b
+     - bbe
+     - GDS, extracted (base variant); detailed route 42 minutes
+     - -25.5
+     - -89.5
+     - -7.8 (FF)
+     - 0
+     - 0 router violations
+     - 41,613 um2 incl. macros (61.8%)
+     - top_route.rst
+   * - top-signoff-3
+     - 92d384c
+     - bbe
+     - whole sign-off run on the base variant, SIGNOFF FAIL: slack, electrical (slew), stale pending rows (size, routing, ir), levels (slice report older than the scan-list change), record
+     - -25.5
+     - -89.5
+     - -7.8 (FF)
+     - 0
+     - 0 beyond the stock markers
+     -
+     - top_route.rst
+   * - top-eco-4
+     - 92d384c
+     - bbe
+     - ECO stage, one round: 123 buffers, 8 swaps, 13 resizes, 278 nets routed again in 33 minutes; eco variant chosen
+     - +0.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router violations
+     -
+     - top_route.rst
+   * - top-signoff-4
+     - 92d384c
+     - bbe
+     - whole sign-off run on the eco variant with --record, SIGNOFF FAIL: electrical open (8 slew pins at SS) and levels, which read the slice's report while slice-signoff-5 was starting; levels alone passed after
+     - +0.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 beyond the stock markers
      -
      - top_route.rst
    * - top-place-1-dp-fail

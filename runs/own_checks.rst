@@ -1,5 +1,60 @@
-Own checks on the third top layout
-==================================
+Own checks
+==========
+
+Fourth top layout
+-----------------
+
+The project's own scripts (make own-checks) ran at 92d384c, first on the
+base variant's sign-off outputs (top-signoff-3) and, for flat timing and the
+clock tree, again on the eco variant's (top-signoff-4), with the routed
+slice of slice-signoff-5:
+
+=================== ============================================================= ========
+check               result                                                        verdict
+=================== ============================================================= ========
+flat timing SS      eco: setup +0.2 ps, hold +29.0 ps (base: setup -25.5 ps)      PASS
+flat timing FF      eco: hold +10.2 ps (base: -8.6 ps)                            PASS
+clock tree SS       insertion 557.9 ps with the 5% derate, skew 64.7 ps, port     PASS
+                    registers within 24.8 ps of the top flops' mean
+clock tree FF       skew 56.1 ps, port registers within 27.0 ps (limit 25)        FAIL
+SLVT share          top 9.2%, slice 18.0%, engine 14.5%                           PASS
+slice utilization   59.5%                                                         PASS
+channel width       9.65 and 10.22 um                                             PASS
+register file       550.9 um2, worst read port R2 at +77.0 ps                     PASS
+=================== ============================================================= ========
+
+The farthest port registers at both corners are the loader's trap_data
+registers u_feeder.u_loader.beat[*] by the west edge. The register groups
+are balanced at SS, and at FF this group sits 27.0 ps from the mean; it
+stands in signoff/pending. The ECO round touched no clock net, so the clock
+figures of both variants differ only by the extraction (558.4 ps and 25.0 ps
+on the base).
+
+make own-checks-bad ran this session and every check failed on its bad
+input, as it must (flat timing setup -957.8 ps on a 1 ps clock, insertion
+1782.9 ps on a slow clock, SLVT 75%, utilization 0.9%, channels 16.81 um,
+register file on a 1 ps clock).
+
+The scan shift simulation (make scan-shift) ran on the eco variant's final
+database, whose chains 8 to 10 are stitched by clock group, with the routed
+slice:
+
+::
+
+    chain 8: 3381 flops, out after 3381 cycles, inverted
+    chain 9: 3381 flops, out after 3381 cycles, inverted
+    chain 10: 3381 flops, out after 3381 cycles, inverted
+    chain 11: 373 flops, out after 373 cycles, inverted
+    6826 shift cycles at 10 ns, 0 of 12 chains failed
+    SCAN SHIFT PASS
+
+make scan-shift-bad failed on its broken link, as it must (chain 9:
+expected out after 3381 cycles). The four-state simulation (make xcheck)
+passed (422 clk_core and 40 clk_cfg cycles, 128 beats, 0 failures), and make
+xcheck-bad failed on the missing reset of cov_last, as it must.
+
+Third top layout
+----------------
 
 The project's own scripts (make own-checks, scripts/) ran on the routed slice
 and the routed top of top-route-3 (8be942b, RTL of e2f9307), reading

@@ -124,3 +124,83 @@ Open
   after its target (slices 0 to 5 in the run above).
 - The own clock-tree check across both levels has not been run on the
   routed layout; the figures above use placement parasitics.
+
+Third design (fourth layout)
+----------------------------
+
+The third layout's tree reached the spine's leaves at about 413 ps at SS
+through eight BUFx24 stages, and its latest register groups sat another
+180 ps below them. The balance brought every group to those, and the own
+clock-tree check read 624.0 ps with the 5% derate against 600 ps. The tree
+was worked over on the third layout's placement in a scratch work area, one
+cause at a time, reading the clock path of the latest flop after each trial
+(flow report lines and an own path walk, not committed).
+
+- Trunk repeaters stand at most 120 um apart, in place of 80 um, and the
+  spine has one level less: the root at the middle of the slice row drives
+  one BUFx24 for each pair of slices, and each of those the two leaves. The
+  leaves came in at about 363 ps, against 413.
+- The latest flop (u_sequencer.launch_step_b[1], 567 ps) sat behind a
+  balance chain whose last BUFx4f drove 15 flops in 45 ps. The last buffer
+  of a chain that drives registers is now a BUFx12f.
+- The builder takes the clock gates for macros and clusters them four at a
+  time over up to 168 um. The latest groups (the scanner list's slot gates,
+  527 ps) hung on a cluster buffer whose wire took 52 ps, so gates are
+  clustered over at most 25 um.
+- The slices' pins hang on the spine's pair nets directly, without the
+  30 ps tap buffer. A first try allowed taps up to 150 um away and loaded a
+  pair net with a 132 um stub, which moved the balance target up by 25 ps;
+  taps now stay within 40 um.
+- A try that lifted every gate within 15 ps of the latest group one buffer
+  up its column's tree moved 345 gates onto the parent nets, whose load then
+  raised the latest group's mean to 688 ps. It was dropped.
+
+================================================ ============== ==================
+tree                                             balance target flops at SS
+================================================ ============== ==================
+third layout, as built (4_cts)                   577.8          up to 594 routed
+trunk at 120 um, spine one level less            529.4          519.7 to 565.8
+direct slice taps within 150 um, gate clusters   553.9          540.0 to 574.5
+of 25 um
+direct taps within 40 um, BUFx12f chain ends     512.9          500.8 to 539.7
+================================================ ============== ==================
+
+Figures are the flow's own lines (FLW-0921) after the balance, with the
+clock wire estimated on M5 and placement parasitics, before timing repair.
+
+The fourth layout's run (RTL of d25c5e7, flow of 0ed817b) on its own
+placement:
+
+::
+
+    [INFO FLW-0924] 567 clock gate copies added.
+    [INFO FLW-0921] 884 register groups balanced to 511.8 ps at SS with 1475 delay buffers: flops at 497.3 to 533.3 ps.
+    [INFO FLW-0926] Chains 8, 9, 10 stitched again over 884 clock groups (10143 registers, 882 hops between groups, 8 scan buffers removed).
+    [INFO RSZ-0046] Found 433 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 910 hold buffers.
+
+After the tree's timing repair (make top-record on 4_cts.odb,
+runs/bbe_cts4_clock.txt), setup is met at SS and hold is +3.8 ps at FF:
+
+========================= ===================== ===================== ===========
+sinks                     SS min/mean/max       FF min/mean/max       target
+========================= ===================== ===================== ===========
+top flops, clk_core       496.8 / 514.5 / 533.4 287.2 / 299.8 / 314.1 600 at SS
+slice clock pins          352.1 / 356.3 / 360.9 213.1 / 218.7 / 224.7
+port registers            502.1 / 516.8 / 530.9 297.0 / 304.6 / 310.0 mean +-25
+========================= ===================== ===================== ===========
+
+The port registers lie within 14.7 ps of their mean at SS and 7.6 ps at FF.
+
+Scan order by clock group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair after the third layout's tree found 4,466 to 4,757 endpoints,
+nearly all scan hops from one register group to the next, whose clock paths
+differ below the spine and take the 5% derate on the part that is not
+shared. After the tree, chains 8 to 10 are now stitched again group by
+group (flow/bbe/scan_restitch.tcl): the groups follow the placement order
+of their first register, and each group's registers their own order, so
+only 882 hops cross from one group to another. The same tree with the
+placement-order chains (the first trial above) took 5,471 hold buffers
+after the tree; with the new order it took 910.

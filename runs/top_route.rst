@@ -251,10 +251,10 @@ then global and detailed routing with 10 threads.
   register within a few ps of its group, so hold repair found 3,688
   endpoints, mostly scan hops between groups, and took 4,791 buffers.
 - Global routing converged with no overflow. Setup repair there left six
-  clock-gate enables of the cov_ output beat at -44.7 ps. The path starts at
+  clock-gate enables of the cov\_ output beat at -44.7 ps. The path starts at
   cov_ready (470 ps input delay) and its port wire alone takes 100 ps
   (27.8 fF, 238 ps slew at the input buffer), since the gate's copies spread
-  the enable net over the cov_ registers. Hold repair added 565 buffers.
+  the enable net over the cov\_ registers. Hold repair added 565 buffers.
 - Detailed routing took 88 minutes and ended with one violation after 64
   iterations. The flow's antenna check after it, which has no rules to judge
   on this kit, then ran for over 35 minutes with the routed database only in
@@ -426,3 +426,113 @@ Open
 - One routing spacing violation at slice 7's east_in[30].
 - The 20 ps hold margin at global route cost 7,024 buffers and 62 minutes,
   and left +3.3 ps at FF in sign-off. A margin near 14 ps would serve.
+
+Fourth run, RTL of d25c5e7
+--------------------------
+
+The fourth run takes the milestone-3 misses of top-signoff-2 one class at a
+time, from synthesis at 0ed817b:
+
+- Setup: the scan list's count flags are registers worked out from the next
+  state, per group of four slots (d25c5e7), so row_load no longer carries
+  the list's count into its broadcast to the 512 bank candidates. A first
+  version with the 16-slot flags registered whole placed at -79.7 ps, with
+  the next-state path into the flags at -59 ps, and was dropped.
+- Clock tree: a shorter spine, direct slice taps, stronger balance chain
+  ends and gate clusters of 25 um (top_clock.rst, "Third design").
+- Hold: chains 8 to 10 are stitched again by clock group after the tree, and
+  hold repair at global route uses 14 ps.
+- IR: M5 straps at 8.1 um and M8/M9 at 10.8 um.
+- Slew: repair aims 20% inside the slew and capacitance limits at placement
+  and global route.
+- Routing: no core M6 strap stays in the channels at the height of the
+  slices' seam pins.
+
+::
+
+    [INFO FLW-0925] 44 grid shapes on and beside M6 taken out of the channels between 125.19 and 135.88 um.
+    [INFO FLW-0913] Stitched 10143 clk_core flops into chains 8 to 10 and 373 clk_cfg flops into chain 11
+    [INFO FLW-0921] 884 register groups balanced to 511.8 ps at SS with 1475 delay buffers: flops at 497.3 to 533.3 ps.
+    [INFO FLW-0926] Chains 8, 9, 10 stitched again over 884 clock groups (10143 registers, 882 hops between groups, 8 scan buffers removed).
+    [INFO RSZ-0032] Inserted 910 hold buffers.             (after the tree, 10 ps)
+    [INFO RSZ-0032] Inserted 474 hold buffers.             (global route, 14 ps)
+
+Placement read -31.5 ps at SS with ideal clocks (next_row_limit to a bank's
+few flag), short of the +25 ps aimed at. Repair after the tree met setup
+(+0.1 ps). Global routing converged with no overflow (21.3% of the
+resources) at -9.9 ps on four endpoints after repair, and took 17 minutes
+against 85 for the third run, whose hold repair alone took 62. Detailed
+routing took 42 minutes (12 threads) and left no violation.
+
+======================= =============== =============== =====================
+figure                  third run       fourth run      run
+======================= =============== =============== =====================
+hold buffers, tree      5,848           910             top-cts-3 / -4
+hold buffers, global    7,024 (20 ps)   474 (14 ps)     top-grt-3 / -4
+route
+global route setup      -12.5 ps        -9.9 ps         top-grt-3 / -4
+router violations       1               0               top-route-3 / -4
+======================= =============== =============== =====================
+
+The whole sign-off run on this base layout (top-signoff-3, at 92d384c)
+read setup -25.5 ps at SS on 10 endpoints (bank candidates through the
+find-first logic into address_tag), hold -7.8 ps at FF on five trap_data
+input paths, and 53 slew misses at SS (next_row_limit[3] and the bank
+gates' enables). These went to the ECO stage.
+
+ECO on the fourth layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+make -o top-route top-eco ECO_ROUNDS=1 NUM_CORES=9, on the base variant's
+routed database (one round, for lack of time in the session):
+
+::
+
+    ECO base   ss    setup WNS   -25.5 TNS    -89.5  hold WNS   28.9 TNS     0.0 ps  0 hold endpoints under 12 ps  53 slew violations, worst 387 ps  0 capacitance violations  113 s
+    ECO base   ff    setup WNS   184.3 TNS      0.0  hold WNS   -7.8 TNS   -13.8 ps  113 hold endpoints under 12 ps  37 slew violations, worst 365 ps  0 capacitance violations  67 s
+    ECO r1     ss    setup WNS     0.2 TNS      0.0  hold WNS   29.0 TNS     0.0 ps  0 hold endpoints under 12 ps  8 slew violations, worst 330 ps  0 capacitance violations  107 s
+    ECO r1     ff    setup WNS   185.0 TNS      0.0  hold WNS   10.2 TNS     0.0 ps  4 hold endpoints under 12 ps  0 slew violations, worst 0 ps  0 capacitance violations  45 s
+    ECO round 1: ... 123 buffers added, 8 cells swapped and 13 resized, 278 nets routed again, 0 router violations (0 added), edits 160 s, routing 1981 s
+
+The round routed 278 nets again in 33 minutes at nine threads and left no
+router violation. The base variant's figures agree with sign-off's
+(top-signoff-3: -25.5 ps setup, -7.8 ps hold at FF, 53 slew misses at SS).
+Eight slew misses at SS remain after the round (worst 330 ps against 320);
+a second round was not run in the session.
+
+Sign-off of the eco variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make top-signoff-files chose the eco variant, and the whole sign-off run on
+it (top-signoff-4, with --record) passed 27 checks, among them slack at
+every corner and mode, ir, routing, drc, lvs, clocks, gatesim, mutants and
+size:
+
+::
+
+    PASS  slack        36 of 36 items passed, 241 s
+    OPEN  electrical   11 of 13 items passed, 234 s
+            fail slew/func/SS: 8 pins over; worst _64542_/Y 0.3298 ns (at most 0.32), _64916_/Y 0.3289 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed, 723 s
+    PASS  routing      6 of 6 items passed, 845 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bbe_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL bbe (not signed off): 27 passed; failed: levels; open: electrical
+
+The levels miss is the run's own: the slice's run (slice-signoff-5), which
+the scan-list change called for, started in the same second and had emptied
+its report folder. The levels check alone passed once the slice's run had
+ended (signoff run --only levels). Static IR drop is 1.22% on VDD and 1.41%
+on VSS against the top's 2.0% share.
+
+=========================== ================ =============== ===============
+figure                      top-signoff-2    top-signoff-3   top-signoff-4
+                            (third layout)   (fourth, base)  (fourth, eco)
+=========================== ================ =============== ===============
+setup at SS                 -17.8 ps         -25.5 ps        +0.2 ps
+hold at FF                  +3.3 ps          -7.8 ps         +10.2 ps
+slew pins over, SS/TT/FF    131 / 19 / 27    53 / 35 / 37    8 / 0 / 0
+IR drop VDD / VSS           2.39% / 2.21%    1.22% / 1.41%   1.22% / 1.41%
+router violations           1                0               0
+=========================== ================ =============== ===============

@@ -1,0 +1,367 @@
+Integration notes
+=================
+
+The engine ``bbe`` is a hard block of 414.3 x 165.7 um, placed once per
+stripe band. It takes trapezoids from the pattern decompressor on its west
+edge and sends coverage rows to the beam data path on its east edge. The
+clock enters at the south-west corner, where the die's clock spine ends. The
+block routes signals on M1 to M7, and its power mesh on M8 and M9 carries the
+supply pins.
+
+The design is not signed off. Every figure below names the run that made it.
+The clock and power figures come from the top's fourth layout (top-route-4,
+RTL of d25c5e7), its sign-off run on the base variant (top-signoff-3) and
+the own checks that read it. The pins, port timing, scan chains and
+register-file figures were read on the third layout (top-route-3, RTL of
+e2f9307) and its sign-off run (top-signoff-2), and the slice's on
+slice-signoff-3; the fourth layout keeps the same pin, port and chain
+plans. Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
+estimates.
+
+Pins
+----
+
+The pins were read from the top's final database of top-route-3, which is the
+database that top-signoff-2 judged. The die is 414.304 x 165.660 um with its
+origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 8 8 32
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - position
+   * - clk_core, rst_core_n
+     - 2
+     - south
+     - M5
+     - x 1.3 and 1.8 um
+   * - clk_cfg, rst_cfg_n, cfg_req, cfg_write, cfg_addr[3:0], cfg_wdata[31:0],
+       cfg_ack, cfg_rdata[31:0]
+     - 73
+     - south
+     - M5
+     - x 3.2 to 19.0 um
+   * - trap_valid, trap_ready, trap_data[127:0]
+     - 130
+     - west
+     - M4
+     - y 2.4 to 81.5 um
+   * - cov_valid, cov_ready, cov_last, cov_data[159:0]
+     - 163
+     - east
+     - M4
+     - y 2.3 to 81.6 um
+   * - scan_in[7:0], scan_out[7:0]
+     - 16
+     - south
+     - M5
+     - a pair below the middle of each slice
+   * - scan_en, scan_in[11:8], scan_out[11:8]
+     - 9
+     - south
+     - M5
+     - x 167.1 to 189.3 um
+   * - VDD, VSS
+     - 38 each (top-signoff-3)
+     - inside
+     - M9
+     - vertical straps over the full height
+
+The 393 signal pins and the two supply nets make the 395 ports that the
+sign-off LVS check found labelled (top-signoff-2). The trap\_ and cov\_ pins
+lie in the lower half of their edges, along the SRAM band.
+
+Clock
+-----
+
+clk_core is a single pin at the south-west corner. From there a trunk runs
+north to the channel between the SRAM band and the slices and along it to the
+middle of the engine, and a spine in the channel feeds each slice and the
+top's registers below it. The floorplan and clocking notes describe the
+tree and its budget. The limit is the neighbouring engines' 600 ps from the
+corner pin to any flop.
+
+The figures are flat across both levels and count from the clk_core pin.
+Insertion and skew use the late arrival with the 5% derate, and the means
+are taken midway between the early and late arrivals, as sign-off takes
+them.
+
+========================================== =============================== =============================== ======
+item                                       SS                              FF                              limit
+========================================== =============================== =============================== ======
+clk_core pin to the latest flop            558.4 ps (own checks 92d384c)   386.9 ps (own checks 92d384c)   600 ps
+clk_core pin to the earliest flop          493.2 ps (own checks 92d384c)   330.4 ps (own checks 92d384c)
+skew across both levels                    65.1 ps (own checks 92d384c)    56.5 ps (own checks 92d384c)    100 ps
+mean arrival at the top's flops            488.3 ps (own checks 92d384c)   330.9 ps (own checks 92d384c)
+trap\_ and cov\_ registers from that mean  25.0 ps (own checks 92d384c)    27.3 ps (own checks 92d384c)    25 ps
+========================================== =============================== =============================== ======
+
+The own checks at 92d384c read the fourth layout's base variant; its ECO
+round touched no clock net. Insertion and skew pass at both corners. The
+loader's trap\_ registers by the west edge lie 25.0 ps from the mean at SS
+and 27.3 ps at FF, at and over the 25 ps window, and this stands among the
+open items. The earliest flops are the scan list's slot registers.
+
+Port budgets
+------------
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with
+4 fF. The external delays count from the mean clock arrival at the top's
+flops (554.7 ps at SS after the clk_core pin, above), not from the pin.
+The logic outside meets the budgets only when its own registers are clocked
+at that mean. The minimum input and output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 14 33 13 13
+
+   * - ports
+     - mode
+     - external delay
+     - inside the block
+     - worst setup at SS (top-signoff-2)
+     - worst hold at FF (top-signoff-2)
+   * - trap_data
+     - func
+     - 423 ps
+     - input register at the pin, and bit 0 also feeds trap_ready's next state
+     - +43.4 ps
+     - +9.5 ps
+   * - trap_valid
+     - func
+     - 423 ps
+     - one AND with trap_ready into the valid register
+     - +193.5 ps
+     - +22.2 ps
+   * - trap_ready
+     - func
+     - 423 ps
+     - flop, ANDed with the synchronized core reset
+     - +199.4 ps
+     - +112.9 ps
+   * - cov_ready
+     - func
+     - 470 ps
+     - not registered (it drives the beat load and the clock-gate enables of
+       the output beat)
+     - +72.2 ps
+     - +17.6 ps
+   * - cov_valid, cov_data, cov_last
+     - func
+     - 470 ps
+     - flops, with cov_valid ANDed with the synchronized core reset
+     - +20.7 ps
+     - +27.4 ps
+   * - cfg\_ inputs
+     - func
+     - 4.0 ns
+     - not registered (decoded into the staging and read registers)
+     - +5,154.7 ps
+     - +19.6 ps
+   * - cfg_ack, cfg_rdata
+     - func
+     - 4.0 ns
+     - flops, ANDed with the synchronized configuration reset
+     - +5,654.8 ps
+     - +55.5 ps
+   * - scan_in, scan_out
+     - func
+     - 470 ps, chain 11 4.0 ns
+     - chain ends, through port buffers
+     - +97.8 ps
+     - +18.2 ps
+   * - every port
+     - shift
+     - 4.0 ns
+     -
+     - +5,154.7 ps
+     - +9.5 ps
+   * - rst_core_n, rst_cfg_n
+     - both
+     - at most 941 ps to the first stage
+     - two-flop synchronizer, no hold check
+     - +897.3 ps
+     -
+
+In func the scan ports keep the budget of the clock domain of their chain,
+since scan_en is held at 0 there. The tightest output is cov_valid, whose
+path starts at the core reset synchronizer. The tightest input is cov_ready,
+because it is not registered.
+
+Resets
+------
+
+Each reset pin is asynchronous and active low, and passes a two-flop
+synchronizer in its own domain. A reset takes effect at the second clock edge
+after the pin falls and ends at the second edge after it rises. The interface
+document (Resets) gives what each reset alone does at the ports and
+registers, and the specification (Reset of one clock domain) how the units
+behave behind them. In short:
+
+- A core reset alone holds trap_ready and cov_valid at 0 while it lasts, and
+  drops the loaded tiles, the rows in flight and the unsent beats. The tile in
+  progress ends without cov_last, so the decompressor must restart at a tile
+  boundary, and the first tile after the reset starts a stripe. The
+  configuration returns to its default and STATUS.CONFIGURED clears, so
+  software commits again.
+- A configuration reset alone holds cfg_ack at 0 and returns the staging set
+  to its default. clk_core keeps its configuration and goes on rasterizing.
+- After scan shift both reset pins must be held low together for at least
+  five clk_cfg cycles before functional use (specification, Scan).
+
+The testbench runs reset_core, reset_cfg and commit_reset cover each reset
+alone in mid-traffic and an access in the first cycle after it ends. They
+pass on the RTL and on both netlists in top-signoff-2.
+
+Power
+-----
+
+The supply pins are the block's M9 straps. The M8 straps run across them and
+carry the mesh to the lower layers.
+
+===== ========== ====== ======= ======= ================ ================ =====
+layer direction  width  spacing pitch   first VSS centre first VDD centre pairs
+===== ========== ====== ======= ======= ================ ================ =====
+M8    horizontal 1.6 um 0.8 um  10.8 um y 5.08 um        y 7.48 um        16
+M9    vertical   1.6 um 0.8 um  10.8 um x 5.08 um        x 7.48 um        38
+===== ========== ====== ======= ======= ================ ================ =====
+
+The strap pitch follows flow/bbe/pdn.tcl of the fourth layout, whose M9 pins
+sign-off's IR check counted as 38 shapes on each net (top-signoff-3). The
+first centre lies at the grid's 4.0 um offset from the core edge, which is
+1.08 um inside the die. The M9 pins run from y 1.07 to 164.44 um. A chip
+mesh at the same 10.8 um pitch and offset continues them straight.
+
+The static IR drop limit is 3% a rail, counted from these pins with ideal
+supplies on them, so any drop in the chip's own grid comes on top. The 3%
+is shared between the levels because the drops add:
+
+===== ====== ============ ============================================== ===============
+level share  at 0.7 V     measured                                       run
+===== ====== ============ ============================================== ===============
+top   2.0%   14 mV        1.22% on VDD (8.5 mV) and 1.41% on VSS         top-signoff-4
+                          (9.9 mV)
+slice 1.0%   7 mV         0.28%                                          slice-signoff-3
+===== ====== ============ ============================================== ===============
+
+The IR analysis counts each 256x128 SRAM at 1.8 mW and each 256x64 at
+1.2 mW, 13.2 mW for the nine. Sign-off's power check read 101.5 mW at TT for
+the whole engine on the sustained workload's activity (top-signoff-2).
+
+Scan
+----
+
+The engine has twelve chains, stitched per clock domain after placement. In
+shift, scan_en is 1 and both clocks run at 10 ns (100 MHz), and every port
+has the 4.0 ns budget above.
+
+===== ========= ================ ====== =========== ======================
+chain clock     runs through     flops  scan_out    scan_in / scan_out x
+===== ========= ================ ====== =========== ======================
+0-7   clk_core  slice 0 to 7     1,536  true        below slice ``i``,
+                                 each               22.0 to 392.3 um
+8     clk_core  top              3,377  inverted    169.9 / 172.7 um
+9     clk_core  top              3,377  inverted    175.5 / 178.2 um
+10    clk_core  top              3,376  true        181.0 / 183.8 um
+11    clk_cfg   top              373    inverted    186.5 / 189.3 um
+===== ========= ================ ====== =========== ======================
+
+The lengths were counted by following each chain's SI connections in the
+final databases of top-route-3 and slice-signoff-3. The scan shift
+simulation (make scan-shift, on the tree database of top-cts-3 and the routed
+slice) gave the same lengths and polarities, with 0 of 12 chains failed. An
+inverted chain shows on scan_out the complement of what entered scan_in. A
+full load takes 3,377 shift cycles, 33.8 us at 100 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff from the top's base
+database, which top-signoff-2 judged (not the ECO variant):
+
+====================================== ==========================================================
+view                                   use
+====================================== ==========================================================
+bbe.lef                                abstract for chip placement and routing: outline, signal
+                                       pins on M4 and M5, obstructions through M7, supply pins
+bbe_ss.lib, bbe_ff.lib                 timing models for chip timing at SS and FF
+netlists of ``bbe`` and ``bbe_slice``  flat timing and gate-level simulation of the chip
+SPEF of both levels at SS and FF       parasitics for that flat timing
+SDC of the func and shift modes        the block's constraints, as sign-off reads them
+====================================== ==========================================================
+
+- The block routes signals up to M7 over its whole outline, and M8 and M9
+  hold its mesh, so no chip signal can cross it.
+- Each model is written from propagated clocks with the extracted
+  parasitics of its corner, so its arcs count from the clk_core pin and
+  include the block's insertion. The clock pin takes the end of the die's
+  spine with no further balancing.
+- The models are written without the SDC's port driver, so chip timing adds
+  its own. The port arcs start or end at registers and pass through no
+  SRAM.
+- The SRAMs have a typical Liberty view only, which every corner reads with
+  a 10% derate on the SRAM delays. Figures on SRAM paths in the models and
+  in flat timing are therefore estimates.
+
+Register file
+-------------
+
+The register file of each slice stays in flip-flops with standard-cell read
+multiplexers. The figures below come from the register file report of the
+own checks at 64fa3c1, on the routed slice of slice-signoff-3 with its SS
+SPEF, propagated clocks and the slice's func constraints. A port's area is
+the read logic that its own select registers drive.
+
+==== ===================== ===== ======== ================== ==================================
+port user                  cells area     worst setup at SS  worst path
+==== ===================== ===== ======== ================== ==================================
+R0   accumulate            476   46.6 um2 +315.5 ps          stage_entry to early_row
+R1   boolean step, a       638   75.0 um2 +101.6 ps          step_a to ring entry 13
+R2   boolean step, b       635   74.2 um2 +77.0 ps           step_b to ring entry 13
+R3   bias window, above    237   25.7 um2 +183.2 ps          bias_above to the bias unit
+R4   bias window, centre   257   26.5 um2 +157.2 ps          bias_centre to the bias unit
+R5   bias window, below    235   25.6 um2 +200.7 ps          bias_below to the bias unit
+==== ===================== ===== ======== ================== ==================================
+
+The entries, valid flags, their clock gates and the pipeline registers add
+765 cells and 277.4 um2, so the register file takes 550.9 um2, about 35% of
+the slice's 1,579 um2 of cells, taps and clock tree (slice utilization check
+of the same run). The boolean step's loop through the 16:1 read multiplexers
+is the worst, as planned. The accumulate loop is kept out of R0 by the early
+read and the bypass register, which leaves R0 with the most slack.
+
+Open items
+----------
+
+These misses stand in the sign-off configuration's pending list:
+
+==================================== ================================================ ===============
+item                                 figure                                           run
+==================================== ================================================ ===============
+clock insertion                      624.0 ps at SS against 600 ps                    own checks
+                                                                                      64fa3c1
+setup at SS                          -17.8 ps on 32 of 24,871 endpoints, -182.2 ps    top-signoff-2
+                                     in all, scanner list to bank candidates
+flat setup across both levels        -17.8 ps, the same scanner path                  own checks
+                                                                                      64fa3c1
+slew                                 131 pins over 320 ps at SS (worst 430 ps), 19 at top-signoff-2
+                                     TT and 27 at FF
+static IR drop                       2.39% on VDD and 2.21% on VSS against 2.0%       top-signoff-2
+routing                              one M6 spacing violation between VSS and         top-signoff-2
+                                     east_in[30] at (370.2, 131.0) um
+size                                 50,796 cells against at most 42,000              top-signoff-2
+planned sizes                        the locked planned cell counts (slice 44,000,    sizing record
+                                     top 28,000) are twice the requirements'
+                                     estimates
+==================================== ================================================ ===============
+
+The clock insertion and the IR drop touch the chip directly. The setup and
+slew misses lie inside the top, away from the ports. The top's ECO run on
+the routed database (make top-eco at 80dc76f) brought TNS from -182.2 to
+-36.3 ps and the SS slew misses from 131 to 26, but left setup at -29.7 ps
+and the routing violation. It has not converged, so the views above come
+from the base database.

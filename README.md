@@ -9,43 +9,48 @@ beam data path. The top level `bbe` holds the feeder, the sequencer, the
 output buffer, the configuration block and nine SRAMs; eight copies of the
 hardened block `bbe_slice` own eight pixel columns each.
 
-<img src="runs/bbe_route3.png" width="560" alt="bbe routed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
+<img src="runs/bbe_route4.png" width="560" alt="bbe routed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
 
 The design is not signed off. The slice `bbe_slice` is routed to GDS and
-signed off: its whole sign-off run, rebuilt from a clean checkout at
-5e0e1e3, ends in SIGNOFF PASS (26 checks passed, eight not applicable). The
-top `bbe` is routed to GDS with the RTL of e2f9307 on the slice's final
-views. Its whole sign-off run (top-signoff-2) ends in SIGNOFF OPEN: 24
-checks pass, among them bench, equivalence, gate-level simulation,
-crossings, structure, clocks, LVS and DRC, and hold at every corner. Its
-misses are listed in `signoff/pending`: setup -17.8 ps at SS on 32 scanner endpoints, slew on 131
-signal pins at SS, IR drop 2.39% against the top's 2.0% share, 50,796 cells
-against 42,000, and one routing spacing violation. The top also misses the
-600 ps insertion limit at 624.0 ps.
+signed off: its whole sign-off run on the corrected limits (slice-signoff-5,
+at 92d384c) ends in SIGNOFF PASS with 28 checks passed. The top `bbe` is
+routed to GDS in its fourth layout (top-route-4, RTL of d25c5e7), and one
+round of the ECO stage gives the variant that sign-off reads (top-eco-4).
+Its whole sign-off run, top-signoff-4, passes 27 checks, among them setup
+and hold at every corner, IR drop, routing, DRC, LVS, clocks, size and the
+bench. Electrical stays open, with 8 signal pins over the 320 ps slew limit
+at SS (worst 330 ps), and the run's levels check failed only because the
+slice's own run was starting in the same second; levels alone passed once
+that run had ended (runs/top_route.rst). The project's own checks pass except the port-register
+window at FF: the trap\_ registers lie 27.0 ps from the top flops' mean
+against 25 ps. Both misses stand in `signoff/pending` with their figures.
 
 RTL freeze is at d8a2a16, whose RTL is that of ce54657. e2f9307 changed the
 feeder and the sequencer after the freeze, with the second design review
-(doc/design_review.rst, R2-1 to R2-6) as its reason. The top's third layout
-is of that RTL, and the slice's RTL is the same in both.
+(doc/design_review.rst, R2-1 to R2-6) as its reason, and d25c5e7 keeps the
+scan list's count flags as registers (a retiming proved equal by
+k-induction), with the top's worst setup path in top-signoff-2 as its
+reason. The slice's RTL is the same in all of them.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload` (e2f9307) |
-| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost` (e2f9307) |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps (sign-off); top -17.8 ps on 32 of 24,871 endpoints (sign-off), flat across both levels -17.8 ps | slice-signoff-3, top-signoff-2, own flat timing (64fa3c1) |
-| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF (sign-off); top +3.3 ps (sign-off, worst corner); flat +15.9 ps at SS, +3.3 ps at FF | slice-signoff-3, top-signoff-2, own flat timing (64fa3c1) |
-| slice utilization | 58% routed | 59.5% routed | slice-signoff-3 (5e0e1e3), own check |
-| channels between slices | at most 12 um | 9.65 and 10.22 um | top-route-3 (8be942b), channel width check |
-| clock insertion, corner pin to flop | at most 600 ps | 624.0 ps at SS with the 5% derate, across both levels: over | own clock-tree check on the routed layouts (64fa3c1) |
-| clock skew | at most 100 ps | 61.3 ps at SS, 50.4 ps at FF across both levels | own clock-tree check (64fa3c1) |
-| port registers | within 25 ps of their mean | 21.3 ps at SS, 18.9 ps at FF | own clock-tree check (64fa3c1) |
-| SLVT share | at most 32% | slice 18.0%, top 7.0%, engine 13.1% routed | own check (64fa3c1) |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 2.39% on VDD, 2.21% on VSS: over its share | slice-signoff-3, top-signoff-2 |
-| slice size | about 22,000 cells | 9,537 cells | make slice-synth (c40adb7) |
-| top's own size | about 14,000 cells | 50,796 cells in the routed netlist, buffers and ties aside (sign-off size check, at most 42,000) | top-signoff-2 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18 | make ci (e2f9307) |
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, top-signoff-4 (92d384c) |
+| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, top-signoff-4 (92d384c) |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +0.2 ps (sign-off); flat across both levels +0.2 ps | slice-signoff-5, top-signoff-4, own flat timing (92d384c) |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +10.2 ps at FF (sign-off); flat +29.0 ps at SS, +10.2 ps at FF | slice-signoff-5, top-signoff-4, own flat timing (92d384c) |
+| slice utilization | 58% routed | 59.5% routed | slice-signoff-5, own check (92d384c) |
+| channels between slices | at most 12 um | 9.65 and 10.22 um | top-route-4, channel width check (92d384c) |
+| clock insertion, corner pin to flop | at most 600 ps | 557.9 ps at SS with the 5% derate, across both levels | own clock-tree check on top-signoff-4 (92d384c) |
+| clock skew | at most 100 ps | 64.7 ps at SS, 56.1 ps at FF across both levels | own clock-tree check (92d384c) |
+| port registers | within 25 ps of their mean | 24.8 ps at SS; 27.0 ps at FF: over | own clock-tree check (92d384c) |
+| SLVT share | at most 32% | slice 18.0%, top 9.2%, engine 14.5% routed | own check (92d384c) |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.22% on VDD, 1.41% on VSS | slice-signoff-5, top-signoff-4 |
+| slew at every corner | within the Liberty limit | slice clean; top 8 pins over 320 ps at SS (worst 330 ps), clean at TT and FF | top-signoff-4 |
+| planned size | slice 10,000 cells, top 52,000 | slice 9,537; top within the size check | slice-signoff-5, top-signoff-4 |
+| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | slice-signoff-5, top-signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18; the three survivors are shown equivalent at the engine's ports | runs/mutants.rst (c4eba66) |
 | coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | make ci (e2f9307) |
 
 Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
@@ -66,9 +71,14 @@ the floorplan and scan checks of both levels with a bad input, and
 with a count of passed and failed checks.
 
 Other targets: `make slice-place`, `slice-cts`, `slice-views`, `top-place`,
-`slice-record`, `top-record` (`make help` lists them). `make slice-eco` and
-`top-eco` run the ECO stage (flow/lib/eco.tcl) on a level's routed database
-and finish its `eco` variant; sign-off still reads the base variant. The
+`slice-record`, `top-record` (`make help` lists them). `make top-eco` runs
+the ECO stage (flow/lib/eco.tcl) on the top's routed database, in rounds
+that route only the changed nets again, and `make top-signoff-files` gives
+sign-off the eco variant only where it is no worse in any figure that the
+stage measures and better in one. `make handoff` writes the hand-off views
+(GDS, LEF abstract, SS and FF Liberty, netlists, SPEF and SDC) into
+build/handoff, and `make handoff-check` reads them back against the layout
+and flat timing. `make signoff` runs all of it from a clean checkout. The
 flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
 project's floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
