@@ -396,6 +396,7 @@ help:
 	@echo "FORCE=synth, floorplan, place or cts reruns that stage and the later ones"
 	@echo "top-route top-final top-signoff top-record           routing, GDS, sign-off and record of bbe"
 	@echo "slice-eco top-eco                                    ECO stage on the routed database (eco variant)"
+	@echo "top-signoff-files                                    the variant that sign-off and the hand-off views read"
 	@echo "signoff                                              every level to GDS, sign-off and own checks"
 	@echo "own-checks own-checks-bad                            the project's own checks and their bad cases"
 	@echo "handoff handoff-check handoff-check-bad              hand-off views in build/handoff, their read-back check, bad cases"

@@ -249,8 +249,8 @@ slice 1.0%   7 mV         0.28%                                          slice-s
 ===== ====== ============ ============================================== ===============
 
 The IR analysis counts each 256x128 SRAM at 1.8 mW and each 256x64 at
-1.2 mW, 13.2 mW for the nine. Sign-off's power check read 101.5 mW at TT for
-the whole engine on the sustained workload's activity (top-signoff-2).
+1.2 mW, 13.2 mW for the nine. Sign-off's power check read 99.8 mW at TT for
+the whole engine on the sustained workload's activity (top-signoff-5).
 
 Scan
 ----

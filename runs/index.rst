@@ -372,6 +372,17 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 beyond the stock markers
      -
      - top_route.rst
+   * - top-signoff-5
+     - bf38cbc
+     - bbe
+     - whole sign-off run on the eco variant, 28 passed; electrical open (8 slew pins at SS); record failed on power_mw (99.8 against the 70.7 that top-signoff-4 wrote without the slices' power), renewed by a power-only run with --record
+     - +0.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 beyond the stock markers
+     -
+     - top_route.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

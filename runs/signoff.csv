@@ -20,7 +20,7 @@ bbe,exceptions,14
 bbe,hold_slack_ns,0.010242
 bbe,max_delays_ns,0.941
 bbe,period_ns,0.941
-bbe,power_mw,70.6506
+bbe,power_mw,99.773
 bbe,setup_slack_ns,0.000169
 bbe,synth_cells,56422
 bbe,timed_endpoints,50178

@@ -536,3 +536,23 @@ slew pins over, SS/TT/FF    131 / 19 / 27    53 / 35 / 37    8 / 0 / 0
 IR drop VDD / VSS           2.39% / 2.21%    1.22% / 1.41%   1.22% / 1.41%
 router violations           1                0               0
 =========================== ================ =============== ===============
+
+The whole run was repeated at bf38cbc (top-signoff-5) with the slice's
+report in place:
+
+::
+
+    PASS  slack        36 of 36 items passed, 214 s
+    OPEN  electrical   11 of 13 items passed, 210 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       27 of 28 items passed, 0 s
+            fail power_mw: 99.773, recorded as 70.651 (within 1.41)
+    SIGNOFF FAIL bbe (not signed off): 28 passed; failed: record; open: electrical
+
+top-signoff-4 had written its power figure while the slice's report, which
+carries each slice's own power, was being rewritten, so it left out the
+eight slices' 29.1 mW. The base run (top-signoff-3) and this one read
+99.8 mW. A power-only run with --record renewed the figure in
+runs/signoff.csv. The one open check is the slew of 8 pins at SS, in
+signoff/pending.

@@ -16,12 +16,13 @@ signed off: its whole sign-off run on the corrected limits (slice-signoff-5,
 at 92d384c) ends in SIGNOFF PASS with 28 checks passed. The top `bbe` is
 routed to GDS in its fourth layout (top-route-4, RTL of d25c5e7), and one
 round of the ECO stage gives the variant that sign-off reads (top-eco-4).
-Its whole sign-off run, top-signoff-4, passes 27 checks, among them setup
-and hold at every corner, IR drop, routing, DRC, LVS, clocks, size and the
-bench. Electrical stays open, with 8 signal pins over the 320 ps slew limit
-at SS (worst 330 ps), and the run's levels check failed only because the
-slice's own run was starting in the same second; levels alone passed once
-that run had ended (runs/top_route.rst). The project's own checks pass except the port-register
+Its whole sign-off run, top-signoff-5 (at bf38cbc), passes 28 checks,
+among them setup and hold at every corner, IR drop, routing, DRC, LVS,
+clocks, levels, size and the bench. Electrical stays open, with 8 signal
+pins over the 320 ps slew limit at SS (worst 330 ps). The run's record check
+failed on one figure, the power, which the run before (top-signoff-4)
+had written to runs/signoff.csv while the slice's own report was being
+rewritten; the figure was renewed by a power-only run (runs/top_route.rst). The project's own checks pass except the port-register
 window at FF: the trap\_ registers lie 27.0 ps from the top flops' mean
 against 25 ps. Both misses stand in `signoff/pending` with their figures.
 
@@ -36,20 +37,20 @@ reason. The slice's RTL is the same in all of them.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, top-signoff-4 (92d384c) |
-| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, top-signoff-4 (92d384c) |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +0.2 ps (sign-off); flat across both levels +0.2 ps | slice-signoff-5, top-signoff-4, own flat timing (92d384c) |
-| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +10.2 ps at FF (sign-off); flat +29.0 ps at SS, +10.2 ps at FF | slice-signoff-5, top-signoff-4, own flat timing (92d384c) |
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, top-signoff-5 (bf38cbc) |
+| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, top-signoff-5 (bf38cbc) |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +0.2 ps (sign-off); flat across both levels +0.2 ps | slice-signoff-5, top-signoff-5, own flat timing on top-signoff-4 (92d384c) |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +10.2 ps at FF (sign-off); flat +29.0 ps at SS, +10.2 ps at FF | slice-signoff-5, top-signoff-5, own flat timing on top-signoff-4 (92d384c) |
 | slice utilization | 58% routed | 59.5% routed | slice-signoff-5, own check (92d384c) |
 | channels between slices | at most 12 um | 9.65 and 10.22 um | top-route-4, channel width check (92d384c) |
 | clock insertion, corner pin to flop | at most 600 ps | 557.9 ps at SS with the 5% derate, across both levels | own clock-tree check on top-signoff-4 (92d384c) |
 | clock skew | at most 100 ps | 64.7 ps at SS, 56.1 ps at FF across both levels | own clock-tree check (92d384c) |
 | port registers | within 25 ps of their mean | 24.8 ps at SS; 27.0 ps at FF: over | own clock-tree check (92d384c) |
 | SLVT share | at most 32% | slice 18.0%, top 9.2%, engine 14.5% routed | own check (92d384c) |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.22% on VDD, 1.41% on VSS | slice-signoff-5, top-signoff-4 |
-| slew at every corner | within the Liberty limit | slice clean; top 8 pins over 320 ps at SS (worst 330 ps), clean at TT and FF | top-signoff-4 |
-| planned size | slice 10,000 cells, top 52,000 | slice 9,537; top within the size check | slice-signoff-5, top-signoff-4 |
-| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | slice-signoff-5, top-signoff-4 |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.22% on VDD, 1.41% on VSS | slice-signoff-5, top-signoff-5 |
+| slew at every corner | within the Liberty limit | slice clean; top 8 pins over 320 ps at SS (worst 330 ps), clean at TT and FF | top-signoff-5 |
+| planned size | slice 10,000 cells, top 52,000 | slice 9,537; top within the size check | slice-signoff-5, top-signoff-5 |
+| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | slice-signoff-5, top-signoff-5 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18; the three survivors are shown equivalent at the engine's ports | runs/mutants.rst (c4eba66) |
 | coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | make ci (e2f9307) |
 
