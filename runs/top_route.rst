@@ -556,3 +556,8 @@ eight slices' 29.1 mW. The base run (top-signoff-3) and this one read
 99.8 mW. A power-only run with --record renewed the figure in
 runs/signoff.csv. The one open check is the slew of 8 pins at SS, in
 signoff/pending.
+
+The drop map of both rails from top-signoff-5 (runs/bbe_drop4.png, made by
+make top-drop-map with flow/bbe/drop_png.py from sign-off's voltage maps,
+the worse rail per pixel, red at the top's 2.0% share) peaks at the band's
+north edge under the broadcast repeaters, at about 1.4%.

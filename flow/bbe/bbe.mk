@@ -79,6 +79,15 @@ top-record:
 	python3 $(ROOT)/flow/bbe/layout_png.py $(top_WORK)/$(TOP_RECORD_STAGE)_boxes.txt \
 	  $(ROOT)/runs/bbe_$(TOP_RECORD_NAME).png 1600
 
+# The static IR drop of both rails from the top's last sign-off run, the
+# worse rail per pixel, coloured up to the top's 2.0% share
+TOP_DROP_NAME ?= drop
+.PHONY: top-drop-map
+top-drop-map:
+	python3 $(ROOT)/flow/bbe/drop_png.py $(ROOT)/build/signoff/bbe/ir/VDD.voltage.csv \
+	  $(ROOT)/build/signoff/bbe/ir/VSS.voltage.csv $(ROOT)/build/signoff/bbe/layout/final.def \
+	  $(ROOT)/runs/bbe_$(TOP_DROP_NAME).png 2.0 800
+
 # EARLY SIGN-OFF ON THE NETLIST
 # CI does not place the top, so its constraints are judged on the synthesized
 # netlist with the slice's views.

@@ -34,6 +34,12 @@ def main(box_file, png_file, width):
             for row in range(top, bottom):
                 pixels[row][3 * left:3 * right] = colour * (right - left)
 
+    write_png(pixels, png_file)
+
+
+def write_png(pixels, png_file):
+    """Rows of RGB bytes, top row first, as an 8-bit RGB PNG."""
+    width, height = len(pixels[0]) // 3, len(pixels)
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
     chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
               (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
