@@ -112,3 +112,12 @@ export PRE_FINAL_REPORT_TCL = $(BBE_FLOW)/final_rc.tcl
 SLICE_GDS = $(BBE_ROOT)/build/bbe_slice/results/asap7/bbe_slice/base/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(SLICE_GDS)),,|bbe_slice)
+
+# ECO STAGE
+# The stage holds the trap_ and cov_ port registers within 20 ps of the top
+# flops' mean clock arrival at SS and FF, 5 ps inside the specification's
+# 25 ps, by taking delay buffers out of the balance chains of late groups
+# (flow/bbe/eco_clock.tcl). The fourth layout's first round left the beat
+# registers 24.8 ps late at SS and 27.0 ps late at FF.
+export ECO_CLOCK_TCL = $(BBE_FLOW)/eco_clock.tcl
+export ECO_PORT_WINDOW = 20

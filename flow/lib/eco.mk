@@ -3,9 +3,10 @@
 # database. flow/lib/eco.tcl repairs slew and capacitance, then setup, then
 # the hold endpoints under ECO_HOLD_MARGIN (ps, 12 unless given) at any
 # corner, routes the changed nets again and times the result, in up to
-# ECO_ROUNDS rounds (3 unless given). The last round that added no router
-# violation becomes the variant's 5_route, and ORFS finishes the variant
-# from there.
+# ECO_ROUNDS rounds (3 unless given). A level's ECO_CLOCK_TCL adds its own
+# clock figures and edits (the top's port register window). The last round
+# that added no router violation becomes the variant's 5_route, and ORFS
+# finishes the variant from there.
 # The variant has no earlier stages, so finish is told to take 5_route as it
 # stands (-o), or ORFS would rebuild the variant from synthesis. Because -o
 # also hides that 5_route is newer than the old 6_* results, those go first.
@@ -31,7 +32,8 @@ $(1)-eco: $(1)-route
 # finished, and is no worse than the base in any figure that the stage
 # measures and better in one; the base variant is copied otherwise. The
 # figures are those of eco/5_4_eco_figures.txt, where a larger slack, a
-# smaller negative total and fewer violations are better.
+# smaller negative total, fewer violations and a narrower port register
+# window (a level without one has none) are better.
 $(1)-signoff-files: $(1)-final
 	@mkdir -p $$($(1)_SIGNOFF_RESULTS)
 	@eco=$$($(1)_ECO_RESULTS); variant=base; \
@@ -39,8 +41,9 @@ $(1)-signoff-files: $(1)-final
 	   && cmp -s $$($(1)_RESULTS)/5_route.odb $$$$eco/5_route_base.odb; then \
 	  variant=$$$$(awk '{ for (i = 2; i < NF; i += 2) value[$$$$1, $$$$i] = $$$$(i + 1) } \
 	    END { better = 0; worse = 0; \
-	      n = split("setup_wns setup_tns hold_wns hold_tns slews caps violations", keys, " "); \
+	      n = split("setup_wns setup_tns hold_wns hold_tns slews caps violations window", keys, " "); \
 	      for (k = 1; k <= n; k++) { base = value["base", keys[k]]; eco = value["eco", keys[k]]; \
+	        if (base == "" && eco == "" && keys[k] == "window") continue; \
 	        if (base == "" || eco == "") { worse++; continue } \
 	        sign = (keys[k] ~ /wns|tns/) ? 1 : -1; \
 	        if (sign * (eco - base) > 0) better++; else if (sign * (eco - base) < 0) worse++ } \

@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set ::env(ECO_HOLD_MARGIN) [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 12 }]
+# A level's clock figures (ECO_CLOCK_TCL) hold its port registers within
+# ECO_PORT_WINDOW ps of the mean clock arrival.
+set ::env(ECO_PORT_WINDOW) [expr { [env_var_exists_and_non_empty ECO_PORT_WINDOW] ? $::env(ECO_PORT_WINDOW) : 20 }]
 set rounds [expr { [env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 3 }]
 set results $::env(RESULTS_DIR)
 set objects $::env(OBJECTS_DIR)
@@ -33,11 +36,13 @@ proc time_corners { db label } {
     set file [open $::env(ECO_FIGURES)]
     set corner_figures [read -nonewline $file]
     close $file
-    puts [format "ECO %-6s %-5s setup WNS %7.1f TNS %8.1f  hold WNS %6.1f TNS %7.1f ps  %d hold endpoints under %g ps  %d slew violations, worst %.0f ps  %d capacitance violations  %d s" \
+    puts [format "ECO %-6s %-5s setup WNS %7.1f TNS %8.1f  hold WNS %6.1f TNS %7.1f ps  %d hold endpoints under %g ps  %d slew violations, worst %.0f ps  %d capacitance violations%s  %d s" \
       $label $corner [dict get $corner_figures setup_wns] [dict get $corner_figures setup_tns] \
       [dict get $corner_figures hold_wns] [dict get $corner_figures hold_tns] \
       [dict get $corner_figures under] $::env(ECO_HOLD_MARGIN) [dict get $corner_figures slews] \
       [dict get $corner_figures worst_slew] [dict get $corner_figures caps] \
+      [expr { [dict exists $corner_figures window]
+              ? [format "  port registers within %.1f ps" [dict get $corner_figures window]] : "" }] \
       [expr { [clock seconds] - $start }]]
     dict set figures $corner $corner_figures
   }
@@ -59,6 +64,10 @@ proc summary { figures violations } {
       dict incr result caps $caps
       dict set result setup_tns [expr { [dict get $result setup_tns] + $setup_tns }]
       dict set result hold_tns [expr { [dict get $result hold_tns] + $hold_tns }]
+    }
+    if { [dict exists $values window] } {
+      dict set result window [expr { [dict exists $result window]
+        ? max([dict get $result window], [dict get $values window]) : [dict get $values window] }]
     }
   }
   return $result
@@ -110,7 +119,8 @@ set current_db $best_db
 set current_label $best_label
 for { set round 1 } { $round <= $rounds } { incr round } {
   if { [dict get $current under] == 0 && [dict get $current setup_wns] >= 0
-       && [dict get $current slews] == 0 && [dict get $current caps] == 0 } {
+       && [dict get $current slews] == 0 && [dict get $current caps] == 0
+       && (![dict exists $current window] || [dict get $current window] <= $::env(ECO_PORT_WINDOW)) } {
     puts "ECO: nothing left to repair after [expr { $round - 1 }] rounds"
     break
   }
@@ -123,6 +133,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set ::env(ECO_HOLD_UNDER) [dict get $current under]
   set ::env(ECO_OUTPUT) 5_4_eco_${label}_grt.odb
   set ::env(ECO_SUMMARY) $objects/5_4_eco_${label}_edits.txt
+  set groups {}
+  foreach corner $::env(CORNERS) {
+    set file $objects/5_4_eco_${current_label}_${corner}_groups.txt
+    if { [file exists $file] } {
+      lappend groups $file
+    }
+  }
+  set ::env(ECO_INPUT_GROUPS) $groups
   if { [session eco_edit.tcl 5_4_eco_${label}_edit.log] } {
     set failed "round $round: the edits failed, see 5_4_eco_${label}_edit.log"
     break
@@ -131,7 +149,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set edits [read -nonewline $file]
   close $file
   set edit_time [expr { [clock seconds] - $step }]
-  if { [dict get $edits added] + [dict get $edits swapped] + [dict get $edits resized] == 0 } {
+  if { [dict get $edits added] + [dict get $edits removed] + [dict get $edits swapped] + [dict get $edits resized] == 0 } {
     puts "ECO: round $round changed no cell, so the rounds stop"
     break
   }
@@ -180,11 +198,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set current_db $::env(ECO_OUTPUT)
   set current_label $label
   puts [format "ECO round %d: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d hold endpoints under %g ps,\
-%d slew and %d capacitance violations, %d buffers added, %d cells swapped and %d resized, %d nets routed again,\
-%d router violations (%d added), edits %d s, routing %d s" \
+%d slew and %d capacitance violations%s, %d buffers added, %d removed, %d cells swapped and %d resized,\
+%d nets routed again, %d router violations (%d added), edits %d s, routing %d s" \
     $round [dict get $current setup_wns] [dict get $current setup_tns] [dict get $current hold_wns] \
     [dict get $current hold_tns] [dict get $current under] $::env(ECO_HOLD_MARGIN) [dict get $current slews] \
-    [dict get $current caps] [dict get $edits added] [dict get $edits swapped] [dict get $edits resized] \
+    [dict get $current caps] \
+    [expr { [dict exists $current window] ? [format ", port registers within %.1f ps" [dict get $current window]] : "" }] \
+    [dict get $edits added] [dict get $edits removed] [dict get $edits swapped] [dict get $edits resized] \
     [dict get $edits nets] [llength $round_violations] $added_violations $edit_time $route_time]
   if { $added_violations > 0 } {
     set failed "round $round: the router added $added_violations violations, see [file tail $::env(ECO_DRC_REPORT)]"

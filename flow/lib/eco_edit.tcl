@@ -66,6 +66,68 @@ proc count_changes {} {
   return [list $added $swapped $resized]
 }
 
+# The cells of the input database that are gone
+proc count_removed {} {
+  global block masters
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $masters [$inst getName]] } {
+      incr kept
+    }
+  }
+  return [expr { [dict size $masters] - $kept }]
+}
+
+# The max slew violations by pin, each with its limit, slew and slack (ps),
+# read from the report of the loaded corners
+proc slew_violations {} {
+  set file $::env(OBJECTS_DIR)/5_4_eco_slew_check.txt
+  report_check_types -max_slew -violators -digits 2 > $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set found {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+) \(VIOLATED\)} $line all pin limit slew slack] } {
+      dict set found $pin [list $limit $slew $slack]
+    } elseif { [string match *VIOLATED* $line] } {
+      error "ECO: slew report line not read: $line"
+    }
+  }
+  return $found
+}
+
+# The stronger masters of a cell's drive family (same function and threshold
+# voltage, a larger size), smallest first, for example INVx8_ASAP7_75t_R and
+# up for INVx5_ASAP7_75t_R. Masters under DONT_USE_CELLS are left out.
+proc stronger_cells { lib_cell } {
+  set name [get_name $lib_cell]
+  if { ![regexp {^([A-Za-z0-9]+)x(\d+)f?(_ASAP7_75t_[A-Z]+)$} $name all base size suffix] } {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${base}x*${suffix}] {
+    set other [get_name $cell]
+    if { ![regexp "^${base}x(\\d+)f?${suffix}\$" $other all other_size] || $other_size <= $size } {
+      continue
+    }
+    set allowed 1
+    foreach pattern [expr { [env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {} }] {
+      if { [string match $pattern $other] } {
+        set allowed 0
+      }
+    }
+    if { $allowed } {
+      dict set found $other $other_size
+    }
+  }
+  set pairs {}
+  dict for { other other_size } $found {
+    lappend pairs [list $other $other_size]
+  }
+  return [lmap pair [lsort -integer -index 1 [lsort -index 0 $pairs]] { lindex $pair 0 }]
+}
+
 # INPUT
 # Extraction in this session would leave wires that the detailed router
 # reads as broken (DRT-0206 on nets that were not touched), so the edits are
@@ -101,6 +163,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 puts "ECO: edit session loaded, [expr { [clock seconds] - $start }] s"
 
+# PORT REGISTER WINDOW
+# A level's own clock edits (ECO_CLOCK_TCL) come first, so that the repairs
+# below time the new clock.
+set clock_edits 0
+if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] && [env_var_exists_and_non_empty ECO_INPUT_GROUPS] } {
+  source $::env(ECO_CLOCK_TCL)
+  lassign [eco_clock_edit $::env(ECO_INPUT_GROUPS)] clock_removed clock_added
+  set clock_edits [expr { $clock_removed + $clock_added }]
+  puts "ECO: port register window, $clock_removed delay buffers taken out and $clock_added put in"
+}
+
 # SLEW AND CAPACITANCE
 # The routed wires load their drivers more than the global-route estimate
 # that the flow repaired to, so both limits are repaired with a 10% margin.
@@ -109,6 +182,41 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 lassign [count_changes] added swapped resized
 puts "ECO: repair_design, $added cells added, $swapped swapped and $resized resized so far,\
   [expr { [clock seconds] - $step }] s"
+
+# Drivers that repair_design leaves over the limit, as it did on eight of
+# the band's broadcast nets to the slices in the fourth layout (about 98 fF,
+# 400 um wide, 330 ps at SS behind an INVx5), are sized up within their
+# family until their pin is 10% inside its limit at every loaded corner.
+set step [clock seconds]
+set sized 0
+set unsized 0
+dict for {pin figures} [slew_violations] {
+  lassign $figures limit
+  set sta_pin [get_pins $pin]
+  set driver $sta_pin
+  if { [get_property $sta_pin direction] ne "output" } {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] 0]
+  }
+  set cell [get_cells -of_objects $driver]
+  set original [get_name [get_lib_cells -of_objects $cell]]
+  set done 0
+  foreach master [stronger_cells [get_lib_cells -of_objects $cell]] {
+    replace_cell $cell $master
+    set worst [tcl::mathfunc::max [get_property $driver slew_max_rise] [get_property $driver slew_max_fall]]
+    if { $worst <= 0.9 * $limit } {
+      set done 1
+      break
+    }
+  }
+  if { $done } {
+    incr sized
+    puts "ECO: [get_full_name $cell] sized from $original to $master, [format %.1f $worst] ps (limit [format %.1f $limit] ps)"
+  } else {
+    incr unsized
+    puts "ECO: [get_full_name $cell] ($original) has no size 10% inside the slew limit"
+  }
+}
+puts "ECO: slew sizing, $sized drivers sized up, $unsized left, [expr { [clock seconds] - $step }] s"
 
 # SETUP
 # Rebuffering is left out. On a routed database it builds its trees from the
@@ -124,7 +232,7 @@ puts "ECO: setup repair, $added cells added, $swapped swapped and $resized resiz
 
 # HOLD
 set step [clock seconds]
-if { $::env(ECO_HOLD_UNDER) > 0 } {
+if { $::env(ECO_HOLD_UNDER) > 0 || $clock_edits > 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
 lassign [count_changes] added swapped resized
@@ -208,10 +316,11 @@ global_route -end_incremental
 
 # OUTPUT
 lassign [count_changes] added swapped resized
-puts "ECO: $added cells added, $swapped swapped, $resized resized, $moved moved,\
+set removed [count_removed]
+puts "ECO: $added cells added, $removed removed, $swapped swapped, $resized resized, $moved moved,\
   [dict size $touched] nets to route again ($clocks clock nets), [expr { [clock seconds] - $step }] s"
 set out [open $::env(ECO_SUMMARY) w]
-puts $out [list added $added swapped $swapped resized $resized moved $moved \
+puts $out [list added $added removed $removed swapped $swapped resized $resized moved $moved \
   nets [dict size $touched] clock_nets $clocks]
 close $out
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -29,10 +29,19 @@ set worst_slew 0
 if { $slews > 0 } {
   set worst_slew [expr { [sta::max_slew_check_limit] - [sta::max_slew_check_slack] }]
 }
-set out [open $::env(ECO_FIGURES) w]
-puts $out [list setup_wns [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
+set figures [list setup_wns [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
   hold_wns [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min] under $under \
   slews $slews worst_slew $worst_slew caps [sta::max_capacitance_violation_count]]
+
+# A level's own clock figures (ECO_CLOCK_TCL): the port register window, in
+# ps, and the port register groups in a file of their own for the next edits
+if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
+  source $::env(ECO_CLOCK_TCL)
+  set clock_figures [eco_clock_figures [file rootname $::env(ECO_FIGURES)]_groups.txt]
+  lappend figures window [dict get $clock_figures window]
+}
+set out [open $::env(ECO_FIGURES) w]
+puts $out $figures
 close $out
 
 # REPORT
