@@ -561,3 +561,104 @@ The drop map of both rails from top-signoff-5 (runs/bbe_drop4.png, made by
 make top-drop-map with flow/bbe/drop_png.py from sign-off's voltage maps,
 the worse rail per pixel, red at the top's 2.0% share) peaks at the band's
 north edge under the broadcast repeaters, at about 1.4%.
+
+ECO stage, second version (top-eco-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two misses were left after the first ECO round: 8 slew pins at SS and the
+port-register window at FF (27.0 ps against 25). 76411ed adds two steps to
+the stage.
+
+- **Port-register window.** The timing sessions measure each trap\_ and
+  cov\_ register group against the mean clock arrival at the top's flops,
+  one corner a session, the way the own clock check does (flow/bbe/eco_clock.tcl;
+  its figures on the first round's database equal the own check's, 24.8 ps
+  at SS and 27.0 ps at FF). The edit session then takes the delay buffer out
+  of the balance chain of each group that lies more than ECO_PORT_WINDOW
+  (20 ps, 5 ps inside the target) after the mean, where the group stays
+  inside the window at both corners without it. The groups are the loader's
+  beat registers along the west edge, each behind a BUFx4f and a BUFx12f
+  (the BUFx4f took 18 ps at SS and 10 ps at FF). On the fast side the
+  earliest port registers lay 16.8 ps before the mean at SS, so no group
+  needed a delay buffer put in.
+- **Slew sizing.** repair_design on the routed database found the pins
+  within its 10% margin (75 in a trial on the first round's database) but
+  changed none of the drivers that sign-off flagged, which are the band's
+  broadcast nets to the eight slices (bc_pair_edges and bc_step_dst, about
+  98 fF over 400 um behind an INVx5 or a BUFx3). Each driver still over the
+  limit is now sized up within its family until its pin is 10% inside.
+
+make -o top-route top-eco NUM_CORES=12 at 76411ed, on the fourth layout's
+base routed database (the release run of the same commit ran beside it):
+
+::
+
+    ECO base   ss    setup WNS   -25.5 TNS    -89.5  hold WNS   28.9 TNS     0.0 ps  0 hold endpoints under 12 ps  53 slew violations, worst 387 ps  0 capacitance violations  port registers within 25.0 ps  98 s
+    ECO base   ff    setup WNS   184.3 TNS      0.0  hold WNS   -7.8 TNS   -13.8 ps  113 hold endpoints under 12 ps  37 slew violations, worst 365 ps  0 capacitance violations  port registers within 27.3 ps  56 s
+    ECO: port register group clock_balance_0_86_1 was 27.3 ps late, took out clock_balance_0_86_0
+    (nine more beat groups, 22.1 to 27.1 ps late)
+    ECO: _64542_ sized from INVx5_ASAP7_75t_R to INVx6_ASAP7_75t_R, 278.9 ps (limit 320.0 ps)
+    (six more drivers)
+    ECO r1     ss    setup WNS     0.2 TNS      0.0  hold WNS   29.0 TNS     0.0 ps  0 hold endpoints under 12 ps  1 slew violations, worst 324 ps  0 capacitance violations  port registers within 16.5 ps  155 s
+    ECO r1     ff    setup WNS   188.4 TNS      0.0  hold WNS   10.3 TNS     0.0 ps  4 hold endpoints under 12 ps  0 slew violations, worst 0 ps  0 capacitance violations  port registers within 16.9 ps  55 s
+    ECO round 1: ... 150 buffers added, 10 removed, 8 cells swapped and 20 resized, 356 nets routed again, 0 router violations (0 added), edits 170 s, routing 1982 s
+    ECO: _90005_ sized from INVx5_ASAP7_75t_R to INVx6_ASAP7_75t_R, 278.3 ps (limit 320.0 ps)
+    ECO r2     ss    setup WNS     1.0 TNS      0.0  hold WNS   28.7 TNS     0.0 ps  0 hold endpoints under 12 ps  0 slew violations, worst 0 ps  0 capacitance violations  port registers within 16.4 ps  113 s
+    ECO r2     ff    setup WNS   188.0 TNS      0.0  hold WNS   12.0 TNS     0.0 ps  0 hold endpoints under 12 ps  0 slew violations, worst 0 ps  0 capacitance violations  port registers within 17.0 ps  70 s
+    ECO round 2: ... 5 buffers added, 0 removed, 0 cells swapped and 1 resized, 12 nets routed again, 0 router violations (0 added), edits 121 s, routing 1702 s
+    ECO: nothing left to repair after 2 rounds
+
+The stage converged in two rounds (75 minutes, most of it the router's
+passes over the whole top, which take about 30 minutes however few nets
+change). Round 1's rerouting pushed one more broadcast driver (_90005_, 324
+ps) over the limit, and round 2 sized it. Taking the delay buffers out
+moved the beat registers' capture 18 ps earlier at SS, which their input
+paths from trap_data (+155 ps of setup) absorb, and their launch 10 ps
+earlier at FF, which took the beat-to-SRAM write paths (+12 ps of hold
+before) under the 12 ps margin. Round 1's hold repair found 103 endpoints,
+worst -3.0 ps on the first trapezoid SRAM's wd_in pins, with the beat
+registers' trap_data inputs and scan hops among the rest, and put in 145
+of the round's 150 buffers. make top-signoff-files chose the eco variant.
+
+=========================== =============== =============== ===============
+figure (flow extraction)    base            top-eco-4       top-eco-5
+                                            (one round)     (two rounds)
+=========================== =============== =============== ===============
+setup at SS                 -25.5 ps        +0.2 ps         +1.0 ps
+hold at FF                  -7.8 ps         +10.2 ps        +12.0 ps
+slew pins over, SS / FF     53 / 37         8 / 0           0 / 0
+port registers, SS / FF     25.0 / 27.3 ps  24.8 / 27.0 ps  16.4 / 17.0 ps
+router violations           0               0               0
+=========================== =============== =============== ===============
+
+A whole sign-off run on this variant (top-signoff-6, at 76411ed, -j 6) was
+stopped after 12 minutes, when it and the release run's detailed routing
+together left under 1 GB of memory free. The groups that had ended:
+
+::
+
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  grid         7 of 7 items passed, 92 s
+    PASS  crossings    7 of 7 items passed, 174 s
+    PASS  parasitics   3 of 3 items passed, 281 s
+    FAIL  electrical   13 of 14 items passed, 281 s
+            fail pending/slew/*: nothing fails under the pending row bbe:electrical:slew/*: remove the row
+    PASS  slack        36 of 36 items passed, 284 s
+    PASS  corners      11 of 11 items passed, 288 s
+    PASS  bench        16 of 16 items passed, 451 s
+    PASS  coverage     3 of 3 items passed, 461 s
+
+Slew is clean at every corner, so the pending row goes. The routing, DRC,
+LVS, IR, power, levels and record checks did not run on this variant; the
+release run judges them. The own clock check read sign-off's netlist and
+SPEF of the stopped run (make scripts-clock-tree):
+
+::
+
+    PASS clock tree SS: insertion 557.7 ps (limit 600.0), skew 64.5 ps (limit 100.0), port registers within 16.4 ps of the mean (target 25.0)
+    PASS clock tree FF: skew 55.8 ps (limit 100.0), port registers within 17.0 ps of the mean (target 25.0)
+
+so the pending row for the port-register window goes too.
