@@ -181,6 +181,15 @@ include flow/lib/handoff.mk
 ci:
 	scripts/ci.sh
 
+# PORT SLACK
+# The worst slack of each port group in sign-off's endpoint tables of the
+# top, for the port budgets of doc/integration.rst. It reads a finished
+# sign-off run, by default the last one in build/signoff/bbe.
+PORT_SLACK_RUN ?= $(ROOT)/build/signoff/bbe
+.PHONY: port-slack
+port-slack:
+	python3 $(ROOT)/scripts/port_slack.py $(PORT_SLACK_RUN)
+
 # OWN CHECKS
 # Targets that sign-off does not measure, each judged by a script in scripts/
 # on the final databases. Sign-off's own database, netlists and SPEF (in
@@ -400,6 +409,7 @@ help:
 	@echo "signoff                                              every level to GDS, sign-off and own checks"
 	@echo "own-checks own-checks-bad                            the project's own checks and their bad cases"
 	@echo "handoff handoff-check handoff-check-bad              hand-off views in build/handoff, their read-back check, bad cases"
+	@echo "port-slack                                           worst slack of each port group in the top's sign-off run"
 	@echo "scan-shift scan-shift-bad xcheck xcheck-bad          scan shift and four-state reset simulations"
 	@echo "ci                                                   the landing checks that .ci/run calls"
 	@echo "NUM_CORES=$(NUM_CORES) by default"

@@ -8,22 +8,24 @@ clock enters at the south-west corner, where the die's clock spine ends. The
 block routes signals on M1 to M7, and its power mesh on M8 and M9 carries the
 supply pins.
 
-The design is not signed off. Every figure below names the run that made it.
-The clock and power figures come from the top's fourth layout (top-route-4,
-RTL of d25c5e7), its sign-off run on the base variant (top-signoff-3) and
-the own checks that read it. The pins, port timing, scan chains and
-register-file figures were read on the third layout (top-route-3, RTL of
-e2f9307) and its sign-off run (top-signoff-2), and the slice's on
-slice-signoff-3; the fourth layout keeps the same pin, port and chain
-plans. Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
-estimates.
+Every figure below names the run that made it. The top's figures come from
+its fourth layout (top-route-4, RTL of d25c5e7) after the second version of
+the ECO stage (top-eco-5, at 76411ed), from the sign-off groups that ran on
+that variant before the run was stopped (top-signoff-6) and from the own
+checks on its netlist and SPEF (own checks at 76411ed); the IR drop and
+power come from the same layout after the first ECO round (top-signoff-5),
+whose grid the second version leaves as it is. The slice's figures come from
+slice-signoff-5. The release run (runs/release-1.0.rst) rebuilt both levels
+from a clean checkout and judged them whole. Figures on SRAM paths rest on
+the SRAMs' typical-only Liberty and are estimates.
 
 Pins
 ----
 
-The pins were read from the top's final database of top-route-3, which is the
-database that top-signoff-2 judged. The die is 414.304 x 165.660 um with its
-origin at the south-west corner.
+The pins were read from the top's final database of top-eco-5, which is the
+one that top-signoff-6 judged; every layout since top-route-3 has the same
+pins. The die is 414.304 x 165.660 um with its origin at the south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +68,14 @@ origin at the south-west corner.
      - M5
      - x 167.1 to 189.3 um
    * - VDD, VSS
-     - 38 each (top-signoff-3)
+     - 38 each (top-eco-5)
      - inside
      - M9
      - vertical straps over the full height
 
 The 393 signal pins and the two supply nets make the 395 ports that the
-sign-off LVS check found labelled (top-signoff-2). The trap\_ and cov\_ pins
+sign-off LVS check found labelled (top-signoff-2; the pins have not moved
+since). The trap\_ and cov\_ pins
 lie in the lower half of their edges, along the SRAM band.
 
 Clock
@@ -93,25 +96,28 @@ them.
 ========================================== =============================== =============================== ======
 item                                       SS                              FF                              limit
 ========================================== =============================== =============================== ======
-clk_core pin to the latest flop            558.4 ps (own checks 92d384c)   386.9 ps (own checks 92d384c)   600 ps
-clk_core pin to the earliest flop          493.2 ps (own checks 92d384c)   330.4 ps (own checks 92d384c)
-skew across both levels                    65.1 ps (own checks 92d384c)    56.5 ps (own checks 92d384c)    100 ps
-mean arrival at the top's flops            488.3 ps (own checks 92d384c)   330.9 ps (own checks 92d384c)
-trap\_ and cov\_ registers from that mean  25.0 ps (own checks 92d384c)    27.3 ps (own checks 92d384c)    25 ps
+clk_core pin to the latest flop            557.7 ps (own checks 76411ed)   386.3 ps (own checks 76411ed)   600 ps
+clk_core pin to the earliest flop          493.2 ps (own checks 76411ed)   330.5 ps (own checks 76411ed)
+skew across both levels                    64.5 ps (own checks 76411ed)    55.8 ps (own checks 76411ed)    100 ps
+mean arrival at the top's flops            488.0 ps (own checks 76411ed)   330.8 ps (own checks 76411ed)
+trap\_ and cov\_ registers from that mean  16.4 ps (own checks 76411ed)    17.0 ps (own checks 76411ed)    25 ps
 ========================================== =============================== =============================== ======
 
-The own checks at 92d384c read the fourth layout's base variant; its ECO
-round touched no clock net. Insertion and skew pass at both corners. The
-loader's trap\_ registers by the west edge lie 25.0 ps from the mean at SS
-and 27.3 ps at FF, at and over the 25 ps window, and this stands among the
-open items. The earliest flops are the scan list's slot registers.
+The own checks at 76411ed read top-eco-5, in which the ECO stage took the
+delay buffer out of the balance chains of ten of the loader's beat register
+groups, which had lain 25.0 ps (SS) and 27.3 ps (FF) after the mean. The
+latest port registers at FF are still those beat registers, 17.0 ps late;
+at SS the farthest are output registers of cov_data, 16.4 ps early. The
+earliest flops are the scan list's slot registers.
 
 Port budgets
 ------------
 
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with
 4 fF. The external delays count from the mean clock arrival at the top's
-flops (554.7 ps at SS after the clk_core pin, above), not from the pin.
+flops, not from the pin: sign-off takes the top flop nearest that mean at
+each corner as the reference (the mean is 488.0 ps at SS and 330.8 ps at FF
+after the clk_core pin without the derate, above).
 The logic outside meets the budgets only when its own registers are clocked
 at that mean. The minimum input and output delays are 0.
 
@@ -123,74 +129,78 @@ at that mean. The minimum input and output delays are 0.
      - mode
      - external delay
      - inside the block
-     - worst setup at SS (top-signoff-2)
-     - worst hold at FF (top-signoff-2)
+     - worst setup at SS (top-signoff-6)
+     - worst hold at FF (top-signoff-6)
    * - trap_data
      - func
      - 423 ps
      - input register at the pin, and bit 0 also feeds trap_ready's next state
-     - +43.4 ps
-     - +9.5 ps
+     - +27.2 ps
+     - +13.7 ps
    * - trap_valid
      - func
      - 423 ps
      - one AND with trap_ready into the valid register
-     - +193.5 ps
-     - +22.2 ps
+     - +204.8 ps
+     - +14.4 ps
    * - trap_ready
      - func
      - 423 ps
      - flop, ANDed with the synchronized core reset
-     - +199.4 ps
-     - +112.9 ps
+     - +126.7 ps
+     - +99.4 ps
    * - cov_ready
      - func
      - 470 ps
      - not registered (it drives the beat load and the clock-gate enables of
        the output beat)
-     - +72.2 ps
-     - +17.6 ps
+     - +62.7 ps
+     - +48.9 ps
    * - cov_valid, cov_data, cov_last
      - func
      - 470 ps
      - flops, with cov_valid ANDed with the synchronized core reset
-     - +20.7 ps
-     - +27.4 ps
+     - +64.0 ps
+     - +42.0 ps
    * - cfg\_ inputs
      - func
      - 4.0 ns
      - not registered (decoded into the staging and read registers)
-     - +5,154.7 ps
-     - +19.6 ps
+     - +5,263.9 ps
+     - +14.0 ps
    * - cfg_ack, cfg_rdata
      - func
      - 4.0 ns
      - flops, ANDed with the synchronized configuration reset
-     - +5,654.8 ps
-     - +55.5 ps
+     - +5,682.5 ps
+     - +57.2 ps
    * - scan_in, scan_out
      - func
      - 470 ps, chain 11 4.0 ns
      - chain ends, through port buffers
-     - +97.8 ps
-     - +18.2 ps
+     - +132.2 ps
+     - +16.6 ps
    * - every port
      - shift
      - 4.0 ns
      -
-     - +5,154.7 ps
-     - +9.5 ps
+     - +5,263.9 ps
+     - +13.7 ps
    * - rst_core_n, rst_cfg_n
      - both
      - at most 941 ps to the first stage
      - two-flop synchronizer, no hold check
-     - +897.3 ps
+     - +884.5 ps
      -
 
 In func the scan ports keep the budget of the clock domain of their chain,
-since scan_en is held at 0 there. The tightest output is cov_valid, whose
-path starts at the core reset synchronizer. The tightest input is cov_ready,
-because it is not registered.
+since scan_en is held at 0 there. The figures are the worst slack of the
+paths that start at an input of the group or end at an output of it, as
+sign-off's endpoint tables of top-signoff-6 list them (make port-slack,
+scripts/port_slack.py). The tightest input in setup is trap_data[0] into the
+loader's ready register; the tightest output is cov_valid, whose path starts
+at the core reset synchronizer. In hold, trap_data is the tightest, behind the
+hold buffers on its inputs.
 
 Resets
 ------
@@ -231,7 +241,8 @@ M9    vertical   1.6 um 0.8 um  10.8 um x 5.08 um        x 7.48 um        38
 ===== ========== ====== ======= ======= ================ ================ =====
 
 The strap pitch follows flow/bbe/pdn.tcl of the fourth layout, whose M9 pins
-sign-off's IR check counted as 38 shapes on each net (top-signoff-3). The
+sign-off's IR check counted as 38 shapes on each net (top-signoff-3), as
+the final database of top-eco-5 has them. The
 first centre lies at the grid's 4.0 um offset from the core edge, which is
 1.08 um inside the die. The M9 pins run from y 1.07 to 164.44 um. A chip
 mesh at the same 10.8 um pitch and offset continues them straight.
@@ -245,7 +256,7 @@ level share  at 0.7 V     measured                                       run
 ===== ====== ============ ============================================== ===============
 top   2.0%   14 mV        1.22% on VDD (8.5 mV) and 1.41% on VSS         top-signoff-4
                           (9.9 mV)
-slice 1.0%   7 mV         0.28%                                          slice-signoff-3
+slice 1.0%   7 mV         0.28%                                          slice-signoff-5
 ===== ====== ============ ============================================== ===============
 
 The IR analysis counts each 256x128 SRAM at 1.8 mW and each 256x64 at
@@ -255,33 +266,38 @@ the whole engine on the sustained workload's activity (top-signoff-5).
 Scan
 ----
 
-The engine has twelve chains, stitched per clock domain after placement. In
-shift, scan_en is 1 and both clocks run at 10 ns (100 MHz), and every port
-has the 4.0 ns budget above.
+The engine has twelve chains. The slices' chains are stitched by location
+after placement; the top's clk_core chains 8 to 10 are stitched again by
+clock group after the tree, so that a chain crosses between the groups of
+the tree as seldom as it can (882 hops between groups in the fourth
+layout). In shift, scan_en is 1 and both clocks run at 10 ns (100 MHz), and
+every port has the 4.0 ns budget above.
 
 ===== ========= ================ ====== =========== ======================
 chain clock     runs through     flops  scan_out    scan_in / scan_out x
 ===== ========= ================ ====== =========== ======================
 0-7   clk_core  slice 0 to 7     1,536  true        below slice ``i``,
                                  each               22.0 to 392.3 um
-8     clk_core  top              3,377  inverted    169.9 / 172.7 um
-9     clk_core  top              3,377  inverted    175.5 / 178.2 um
-10    clk_core  top              3,376  true        181.0 / 183.8 um
+8     clk_core  top              3,381  inverted    169.9 / 172.7 um
+9     clk_core  top              3,381  inverted    175.5 / 178.2 um
+10    clk_core  top              3,381  inverted    181.0 / 183.8 um
 11    clk_cfg   top              373    inverted    186.5 / 189.3 um
 ===== ========= ================ ====== =========== ======================
 
-The lengths were counted by following each chain's SI connections in the
-final databases of top-route-3 and slice-signoff-3. The scan shift
-simulation (make scan-shift, on the tree database of top-cts-3 and the routed
-slice) gave the same lengths and polarities, with 0 of 12 chains failed. An
-inverted chain shows on scan_out the complement of what entered scan_in. A
-full load takes 3,377 shift cycles, 33.8 us at 100 MHz.
+The top's lengths and polarities are those of the scan shift simulation
+(make scan-shift) on the fourth layout's final database after its first ECO
+round (own checks at bf38cbc, runs/own_checks.rst), with 0 of 12 chains
+failed; the ECO stage adds and removes no flop. The slices' chains were
+counted by following their SI connections in the routed slice. An inverted
+chain shows on scan_out the complement of what entered scan_in. A full load
+takes 3,381 shift cycles, 33.8 us at 100 MHz.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff from the top's base
-database, which top-signoff-2 judged (not the ECO variant):
+``make handoff`` writes the views into build/handoff from the variant that
+sign-off reads (make top-signoff-files; the eco variant of top-eco-5 here)
+and from sign-off's extracted SPEF:
 
 ====================================== ==========================================================
 view                                   use
@@ -312,7 +328,7 @@ Register file
 
 The register file of each slice stays in flip-flops with standard-cell read
 multiplexers. The figures below come from the register file report of the
-own checks at 64fa3c1, on the routed slice of slice-signoff-3 with its SS
+own checks at 76411ed, on the routed slice of slice-signoff-5 with its SS
 SPEF, propagated clocks and the slice's func constraints. A port's area is
 the read logic that its own select registers drive.
 
@@ -337,31 +353,20 @@ read and the bypass register, which leaves R0 with the most slack.
 Open items
 ----------
 
-These misses stand in the sign-off configuration's pending list:
+The sign-off configuration's pending list is empty at c0f3c9a: every
+sign-off check that ran on top-eco-5 passed, and the own checks pass. What
+is still open or estimated:
 
-==================================== ================================================ ===============
-item                                 figure                                           run
-==================================== ================================================ ===============
-clock insertion                      624.0 ps at SS against 600 ps                    own checks
-                                                                                      64fa3c1
-setup at SS                          -17.8 ps on 32 of 24,871 endpoints, -182.2 ps    top-signoff-2
-                                     in all, scanner list to bank candidates
-flat setup across both levels        -17.8 ps, the same scanner path                  own checks
-                                                                                      64fa3c1
-slew                                 131 pins over 320 ps at SS (worst 430 ps), 19 at top-signoff-2
-                                     TT and 27 at FF
-static IR drop                       2.39% on VDD and 2.21% on VSS against 2.0%       top-signoff-2
-routing                              one M6 spacing violation between VSS and         top-signoff-2
-                                     east_in[30] at (370.2, 131.0) um
-size                                 50,796 cells against at most 42,000              top-signoff-2
-planned sizes                        the locked planned cell counts (slice 44,000,    sizing record
-                                     top 28,000) are twice the requirements'
-                                     estimates
-==================================== ================================================ ===============
-
-The clock insertion and the IR drop touch the chip directly. The setup and
-slew misses lie inside the top, away from the ports. The top's ECO run on
-the routed database (make top-eco at 80dc76f) brought TNS from -182.2 to
--36.3 ps and the SS slew misses from 131 to 26, but left setup at -29.7 ps
-and the routing violation. It has not converged, so the views above come
-from the base database.
+- Figures on SRAM paths rest on the SRAMs' typical-only Liberty with a 10%
+  derate, and are estimates. This includes the trapezoid SRAMs' write data
+  from the loader's beat registers, whose hold at FF is held at the ECO
+  stage's 12 ps margin.
+- The IR drop of the top counts each SRAM at a fixed power (above), since
+  the SRAMs have no power view; the chip's own grid adds its drop on top.
+- The views of the slice that the top reads are written with the port
+  driver taken out of the SDC but its output load left in; a slice view
+  without the load would change the top's timing slightly and needs a
+  rebuild of the top.
+- The models' port timing matched flat timing within the stated tolerance
+  on the third layout (make handoff-check); runs/release-1.0.rst has the
+  check on the released database.
