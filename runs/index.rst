@@ -383,6 +383,28 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 beyond the stock markers
      -
      - top_route.rst
+   * - top-eco-5
+     - 76411ed
+     - bbe
+     - ECO stage, second version, from top-route-4's base: two rounds, 155 buffers, 10 clock delay buffers taken out of the beat groups' balance chains, 8 drivers sized up for slew, 368 nets routed again; port registers within 16.4 ps (SS) and 17.0 ps (FF); eco variant chosen
+     - +1.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router violations
+     -
+     - top_route.rst
+   * - top-signoff-6
+     - 76411ed
+     - bbe
+     - whole sign-off run on top-eco-5 at -j 6, stopped after 12 minutes for memory; the 12 groups that ended passed, except electrical, which asked for the slew pending row to go
+     - +1.0
+     - 0
+     - +12.0 (FF)
+     -
+     -
+     -
+     - top_route.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

@@ -1,6 +1,43 @@
 Own checks
 ==========
 
+Fourth top layout, second ECO version
+-------------------------------------
+
+make own-checks NUM_CORES=2 ran at 76411ed (12 minutes) on sign-off's
+netlist and SPEF of top-eco-5 (written by top-signoff-6 before that run was
+stopped) and the routed slice of slice-signoff-5:
+
+=================== ============================================================= ========
+check               result                                                        verdict
+=================== ============================================================= ========
+flat timing SS      setup +1.0 ps, hold +28.7 ps                                  PASS
+flat timing FF      hold +12.0 ps                                                 PASS
+clock tree SS       insertion 557.7 ps with the 5% derate, skew 64.5 ps, port     PASS
+                    registers within 16.4 ps of the top flops' mean
+clock tree FF       skew 55.8 ps, port registers within 17.0 ps                   PASS
+SLVT share          top 9.2%, slice 18.0%, engine 14.4%                           PASS
+slice utilization   59.5%                                                         PASS
+channel width       9.65 and 10.22 um                                             PASS
+register file       550.9 um2, worst read port R2 at +77.0 ps                     PASS
+=================== ============================================================= ========
+
+::
+
+    PASS flat timing SS: setup 1.0 ps (crossing 105.2 ps), hold 28.7 ps (crossing 46.1 ps)
+    PASS flat timing FF: hold 12.0 ps (crossing 13.6 ps)
+    PASS clock tree SS: insertion 557.7 ps (limit 600.0), skew 64.5 ps (limit 100.0), port registers within 16.4 ps of the mean (target 25.0)
+    PASS clock tree FF: skew 55.8 ps (limit 100.0), port registers within 17.0 ps of the mean (target 25.0)
+    PASS SLVT share: top 9.2 %, slice 18.0 %, engine (8 slices) 14.4 % (limit 32.0 %)
+    PASS slice utilization: 59.5 % (target 58 %, band 55 to 61 %)
+    PASS channel width: 9.65 10.22 10.22 9.65 10.22 10.22 9.65 um (limit 12.0 um)
+    PASS register file: 550.9 um2, worst setup slack at SS R0 315.5, R1 101.6, R2 77.0, R3 183.2, R4 157.2, R5 200.7 ps
+
+The port registers farthest from the mean are now the beat registers at
+FF, 17.0 ps late, and cov_data output registers at SS, 16.4 ps early. The
+bad cases were not run again at this commit: the checks' scripts have not
+changed since bf38cbc, where make own-checks-bad failed on every bad input.
+
 Fourth top layout
 -----------------
 
