@@ -367,6 +367,13 @@ is still open or estimated:
   driver taken out of the SDC but its output load left in; a slice view
   without the load would change the top's timing slightly and needs a
   rebuild of the top.
-- The models' port timing matched flat timing within the stated tolerance
-  on the third layout (make handoff-check); runs/release-1.0.rst has the
-  check on the released database.
+- The models hold one clock-to-output figure a pin, the late one. A chip
+  hold check that reads them on the block's outputs is optimistic by up to
+  151.9 ps at SS (trap_ready) and 104.7 ps at FF (cov_valid), the gap
+  between that figure and the block's own early arrival (make
+  handoff-check on top-eco-5). Chip hold on those outputs needs flat timing
+  with the netlists and SPEF.
+- The models' setup, hold and clock-to-output figures agree with flat
+  timing within the check's 10 ps: the largest deviation is -6.7 ps at SS
+  and -9.4 ps at FF, both on cov_data[10]'s clock to output (make
+  handoff-check on top-eco-5), close to the tolerance at FF.

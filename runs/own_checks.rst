@@ -34,9 +34,36 @@ register file       550.9 um2, worst read port R2 at +77.0 ps                   
     PASS register file: 550.9 um2, worst setup slack at SS R0 315.5, R1 101.6, R2 77.0, R3 183.2, R4 157.2, R5 200.7 ps
 
 The port registers farthest from the mean are now the beat registers at
-FF, 17.0 ps late, and cov_data output registers at SS, 16.4 ps early. The
-bad cases were not run again at this commit: the checks' scripts have not
-changed since bf38cbc, where make own-checks-bad failed on every bad input.
+FF, 17.0 ps late, and cov_data output registers at SS, 16.4 ps early.
+
+On the same database and commit, make scan-shift (SCAN_TOP_ODB set to the
+eco variant) passed all twelve chains (1,536 flops in each slice chain,
+3,381 inverted in chains 8 to 10, 373 inverted in chain 11, 6,826 shift
+cycles at 10 ns, 0 of 12 failed), and make xcheck passed. Each bad case
+failed as it must:
+
+::
+
+    chain 9: expected out after 3381 cycles, inverted, no delay up to 6762 matches
+    scan shift failed on the broken chain, as it must
+    xcheck failed on the missing reset, as it must
+    FAIL flat timing SS: setup -939.0 ps (crossing -769.1 ps), hold 28.7 ps (crossing 46.1 ps)
+    FAIL clock tree SS: insertion 1593.4 ps (limit 600.0), skew 184.3 ps (limit 100.0), port registers within 34.2 ps of the mean (target 25.0)
+    FAIL SLVT share: top 75.0 %, slice 75.0 %, engine (0 slices) 75.0 % (limit 32.0 %)
+    FAIL slice utilization: 0.9 % (target 58 %, band 55 to 61 %)
+    FAIL channel width: 12.81 12.81 12.81 16.81 12.81 12.81 12.81 um (limit 12.0 um)
+    FAIL register file: 550.9 um2, worst setup slack at SS R0 -624.5, R1 -833.3, R2 -858.0, R3 -756.8, R4 -782.8, R5 -739.3 ps
+    the hand-off check failed on both bad cases, as it must
+
+make handoff wrote the views from the eco variant and sign-off's SPEF, and
+make handoff-check passed every line: outline, 393 pins with their layers,
+sides and directions, supply pins (15 on M8 and 38 on M9 a net),
+obstructions on M1 to M7, both mode SDCs, and the models' port timing
+against flat timing, largest deviation -6.7 ps at SS and -9.4 ps at FF
+(cov_data[10], clock to output) against 10 ps. The check also notes that
+the models' single clock-to-output figure lies up to 151.9 ps (SS) and
+104.7 ps (FF) after the design's early arrival, which the integration notes
+list.
 
 Fourth top layout
 -----------------
