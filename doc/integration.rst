@@ -12,12 +12,12 @@ Every figure below names the run that made it. The top's figures come from
 its fourth layout (top-route-4, RTL of d25c5e7) after the second version of
 the ECO stage (top-eco-5, at 76411ed), from the sign-off groups that ran on
 that variant before the run was stopped (top-signoff-6) and from the own
-checks on its netlist and SPEF (own checks at 76411ed); the IR drop and
-power come from the same layout after the first ECO round (top-signoff-5),
-whose grid the second version leaves as it is. The slice's figures come from
-slice-signoff-5. The release run (runs/release-1.0.rst) rebuilt both levels
-from a clean checkout and judged them whole. Figures on SRAM paths rest on
-the SRAMs' typical-only Liberty and are estimates.
+checks on its netlist and SPEF (own checks at 76411ed). The slice's come
+from slice-signoff-5. The release run (release-1.0 at c0f3c9a,
+runs/release-1.0.rst) rebuilt both levels from a clean checkout with the
+same figures in every stage, signed both off, and gave the IR drop and
+power below. Figures on SRAM paths rest on the SRAMs' typical-only Liberty
+and are estimates.
 
 Pins
 ----
@@ -254,14 +254,15 @@ is shared between the levels because the drops add:
 ===== ====== ============ ============================================== ===============
 level share  at 0.7 V     measured                                       run
 ===== ====== ============ ============================================== ===============
-top   2.0%   14 mV        1.22% on VDD (8.5 mV) and 1.41% on VSS         top-signoff-4
+top   2.0%   14 mV        1.18% on VDD (8.3 mV) and 1.41% on VSS         release-1.0
                           (9.9 mV)
-slice 1.0%   7 mV         0.28%                                          slice-signoff-5
+slice 1.0%   7 mV         0.28%                                          release-1.0
 ===== ====== ============ ============================================== ===============
 
 The IR analysis counts each 256x128 SRAM at 1.8 mW and each 256x64 at
-1.2 mW, 13.2 mW for the nine. Sign-off's power check read 99.8 mW at TT for
-the whole engine on the sustained workload's activity (top-signoff-5).
+1.2 mW, 13.2 mW for the nine. Sign-off's power check read 99.75 mW at TT
+for the whole engine on the sustained workload's activity, the slices' 3.64
+mW each included (release-1.0).
 
 Scan
 ----

@@ -405,6 +405,28 @@ the standard-cell area over the core (utilization), macros aside.
      -
      -
      - top_route.rst
+   * - release-1.0 (slice)
+     - c0f3c9a
+     - bbe_slice
+     - make signoff from a clean checkout (NUM_CORES=14): GDS and two whole sign-off runs, both SIGNOFF PASS (28 checks with the lock compared); signoff run --release SIGNOFF PASS
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2 (59.5%)
+     - release-1.0.rst
+   * - release-1.0 (top)
+     - c0f3c9a
+     - bbe
+     - make signoff from a clean checkout (NUM_CORES=14): every stage as top-route-4 and top-eco-5, SIGNOFF PASS with 30 checks, every own script passed; signoff run --release SIGNOFF PASS
+     - +1.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 9,142 um2 standard cells (61.8% with macros)
+     - release-1.0.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

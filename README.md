@@ -11,20 +11,17 @@ hardened block `bbe_slice` own eight pixel columns each.
 
 <img src="runs/bbe_route4.png" width="560" alt="bbe routed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
 
-The design is not signed off. The slice `bbe_slice` is routed to GDS and
-signed off: its whole sign-off run on the corrected limits (slice-signoff-5,
-at 92d384c) ends in SIGNOFF PASS with 28 checks passed. The top `bbe` is
-routed to GDS in its fourth layout (top-route-4, RTL of d25c5e7), and one
-round of the ECO stage gives the variant that sign-off reads (top-eco-4).
-Its whole sign-off run, top-signoff-5 (at bf38cbc), passes 28 checks,
-among them setup and hold at every corner, IR drop, routing, DRC, LVS,
-clocks, levels, size and the bench. Electrical stays open, with 8 signal
-pins over the 320 ps slew limit at SS (worst 330 ps). The run's record check
-failed on one figure, the power, which the run before (top-signoff-4)
-had written to runs/signoff.csv while the slice's own report was being
-rewritten; the figure was renewed by a power-only run (runs/top_route.rst). The project's own checks pass except the port-register
-window at FF: the trap\_ registers lie 27.0 ps from the top flops' mean
-against 25 ps. Both misses stand in `signoff/pending` with their figures.
+Both levels are signed off. Release 1.0 is commit c0f3c9a: `make signoff`
+from a clean checkout (runs/release-1.0.rst) built both levels to GDS and
+ended in SIGNOFF PASS on `bbe_slice` (28 checks) and on `bbe` (30 checks),
+every own script passed, and `signoff run --release` passed on each level.
+The top is the fourth layout (RTL of d25c5e7) with the second version of the
+ECO stage, which holds the trap\_ and cov\_ port registers within 20 ps of
+the top flops' mean clock arrival and sizes up the broadcast drivers that
+routing left over the slew limit. The sign-off configuration's pending list
+is empty. What stays estimated or weak is listed in doc/integration.rst
+(Open items): the SRAMs' typical-only Liberty, the hand-off models' late-only
+clock-to-output, and the slice views' output load.
 
 RTL freeze is at d8a2a16, whose RTL is that of ce54657. e2f9307 changed the
 feeder and the sequencer after the freeze, with the second design review
@@ -37,22 +34,31 @@ reason. The slice's RTL is the same in all of them.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, top-signoff-5 (bf38cbc) |
-| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, top-signoff-5 (bf38cbc) |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +0.2 ps (sign-off); flat across both levels +0.2 ps | slice-signoff-5, top-signoff-5, own flat timing on top-signoff-4 (92d384c) |
-| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +10.2 ps at FF (sign-off); flat +29.0 ps at SS, +10.2 ps at FF | slice-signoff-5, top-signoff-5, own flat timing on top-signoff-4 (92d384c) |
-| slice utilization | 58% routed | 59.5% routed | slice-signoff-5, own check (92d384c) |
-| channels between slices | at most 12 um | 9.65 and 10.22 um | top-route-4, channel width check (92d384c) |
-| clock insertion, corner pin to flop | at most 600 ps | 557.9 ps at SS with the 5% derate, across both levels | own clock-tree check on top-signoff-4 (92d384c) |
-| clock skew | at most 100 ps | 64.7 ps at SS, 56.1 ps at FF across both levels | own clock-tree check (92d384c) |
-| port registers | within 25 ps of their mean | 24.8 ps at SS; 27.0 ps at FF: over | own clock-tree check (92d384c) |
-| SLVT share | at most 32% | slice 18.0%, top 9.2%, engine 14.5% routed | own check (92d384c) |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.22% on VDD, 1.41% on VSS | slice-signoff-5, top-signoff-5 |
-| slew at every corner | within the Liberty limit | slice clean; top 8 pins over 320 ps at SS (worst 330 ps), clean at TT and FF | top-signoff-5 |
-| planned size | slice 10,000 cells, top 52,000 | slice 9,537; top within the size check | slice-signoff-5, top-signoff-5 |
-| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | slice-signoff-5, top-signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 20, slice 30 and 18; the three survivors are shown equivalent at the engine's ports | runs/mutants.rst (c4eba66) |
-| coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | make ci (e2f9307) |
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, release-1.0 (c0f3c9a) |
+| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, release-1.0 (c0f3c9a) |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +1.0 ps (sign-off); flat across both levels +1.0 ps | release-1.0 (c0f3c9a); own flat timing |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +12.0 ps at FF (sign-off); flat +28.7 ps at SS, +12.0 ps at FF | release-1.0 (c0f3c9a); own flat timing |
+| slice utilization | 58% routed | 59.5% routed | own check, release-1.0 (c0f3c9a) |
+| channels between slices | at most 12 um | 9.65 and 10.22 um | own channel width check, release-1.0 (c0f3c9a) |
+| clock insertion, corner pin to flop | at most 600 ps | 557.7 ps at SS with the 5% derate, across both levels | own clock-tree check, release-1.0 (c0f3c9a) |
+| clock skew | at most 100 ps | 64.5 ps at SS, 55.8 ps at FF across both levels | own clock-tree check, release-1.0 (c0f3c9a) |
+| port registers | within 25 ps of their mean | 16.4 ps at SS, 17.0 ps at FF | own clock-tree check, release-1.0 (c0f3c9a) |
+| SLVT share | at most 32% | slice 18.0%, top 9.2%, engine 14.4% routed | own check, release-1.0 (c0f3c9a) |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.18% on VDD, 1.41% on VSS | release-1.0 (c0f3c9a) |
+| slew, capacitance, fanout | within the Liberty and SDC limits | both levels clean at every corner | release-1.0 (c0f3c9a) |
+| planned size | slice 10,000 cells, top 52,000 | slice 9,537 cells; top 51,207 cells, buffers and ties aside (size check: at most 78,000) | release-1.0 (c0f3c9a) |
+| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | release-1.0 (c0f3c9a) |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, slice 30 of 30 and 18 of 20; the three survivors are shown equivalent at the engine's ports | release-1.0 (c0f3c9a), runs/mutants.rst |
+| coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | release-1.0 (c0f3c9a) |
+
+The own checks named in the table ran in the release run (make own-checks,
+scan-shift and xcheck at c0f3c9a), and each bad case failed as it must on
+the same layout at 76411ed (runs/own_checks.rst). Power on the sustained
+workload's activity is 99.75 mW at TT for the whole engine, the slices'
+3.64 mW each included (release-1.0). Two placement-stage aims of the closure plan were missed and stay noted in
+runs/top_route.rst: the top placed at -31.5 ps against the +25 ps aim, and
+global route at -9.9 ps against no negative slack; detailed routing and the
+ECO stage closed both.
 
 Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
 estimates. The run records are in [runs/](runs/index.rst); runs/top_clock.rst
@@ -79,7 +85,12 @@ sign-off the eco variant only where it is no worse in any figure that the
 stage measures and better in one. `make handoff` writes the hand-off views
 (GDS, LEF abstract, SS and FF Liberty, netlists, SPEF and SDC) into
 build/handoff, and `make handoff-check` reads them back against the layout
-and flat timing. `make signoff` runs all of it from a clean checkout. The
+and flat timing, and `make port-slack` lists the worst slack of each port
+group from the top's sign-off run. `make signoff` runs all of it from a
+clean checkout; NUM_CORES sets the threads of every step (4 unless given),
+and the release run used `make signoff NUM_CORES=14` (about 4 h 10 min of steps on this
+machine's 15 cores and 47 GB, with detailed routing at about 31 GB; runs/release-1.0.rst gives each
+step's time). The
 flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
 project's floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
