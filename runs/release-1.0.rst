@@ -157,9 +157,14 @@ router and DRC violations       0
 =============================== ================================================
 
 The row time and the power come from the sustained workload in the bench
-and its activity, at the release commit. runs/signoff.csv keeps the figures
-of top-signoff-4 and the power of its renewal (99.77 mW); the record check
-found every main figure of this run within 2% of them.
+and its activity, at the release commit. The record check found every main
+figure within 2% of runs/signoff.csv, which then held top-eco-4's figures.
+Once the release runs had passed, ``signoff run signoff/bbe.toml --record
+--only slack,power,placement,routing -j 12`` on the same build at c0f3c9a
+(04:38 to 04:50, SIGNOFF PARTIAL as --only gives) renewed the top's rows
+with this layout's: setup 0.00099 ns, hold 0.012017 ns, power 99.7463 mW,
+cell area 9,142.02 um2 and wire length 715,800 um. The slice's rows already
+held its figures.
 
 Own checks and simulations
 --------------------------

@@ -12,19 +12,19 @@ bbe,bench_odd15_cycles,8
 bbe,bench_odd_cycles,8
 bbe,bench_rise_cycles,8
 bbe,bench_row_cycles,8
-bbe,cell_area_um2,9140.74
+bbe,cell_area_um2,9142.02
 bbe,core_area_um2,67321.1
 bbe,die_area_um2,68633.6
 bbe,excepted_endpoints,488
 bbe,exceptions,14
-bbe,hold_slack_ns,0.010242
+bbe,hold_slack_ns,0.012017
 bbe,max_delays_ns,0.941
 bbe,period_ns,0.941
-bbe,power_mw,99.773
-bbe,setup_slack_ns,0.000169
+bbe,power_mw,99.7463
+bbe,setup_slack_ns,0.00099
 bbe,synth_cells,56422
 bbe,timed_endpoints,50178
-bbe,wire_length_um,715818
+bbe,wire_length_um,715800
 bbe_slice,bench_bank_cycles,8
 bbe_slice,bench_bars_cycles,8
 bbe_slice,bench_deep1_cycles,8
