@@ -401,6 +401,36 @@ xcheck-bad:
 	  || { echo "xcheck did not fail on cov_last, see $(XCHECK_WORK)/xcheck_bad.log"; exit 1; }
 	@echo "xcheck failed on the missing reset, as it must"
 
+# FIRST CYCLE AFTER A RESET, BAD CASE
+# The bench checks that a beat waiting on the trapezoid port is taken, and a
+# configuration request waiting on its port acknowledged, at the edge that
+# ends the first cycle after each synchronized reset. This builds the bench
+# on the RTL with a third stage in both reset synchronizers, which releases
+# each reset one cycle late, and passes only if both checks fail.
+BENCH_BAD_WORK := $(ROOT)/build/bench-bad
+BENCH_BAD_PATCH := $(ROOT)/tests/cases/bench/late_reset_sync.patch
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/bbe.json'))['files']))")
+
+.PHONY: bench-reset-bad
+bench-reset-bad:
+	@rm -rf $(BENCH_BAD_WORK) && mkdir -p $(BENCH_BAD_WORK)/rtl
+	cp $(addprefix $(ROOT)/,$(BENCH_FILES)) $(BENCH_BAD_WORK)/rtl/
+	patch -s -d $(BENCH_BAD_WORK) -p0 < $(BENCH_BAD_PATCH)
+	verilator --binary --timing -j $(NUM_CORES) --build-jobs $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bbe_tb --timescale 1ns/1ps -Mdir $(BENCH_BAD_WORK)/obj $(ROOT)/tb/bbe_tb.sv \
+	  $(XCHECK_MODELS) $(addprefix $(BENCH_BAD_WORK)/,$(BENCH_FILES)) > $(BENCH_BAD_WORK)/build.log 2>&1
+	@for test in reset_core reset_cfg; do \
+	  $(BENCH_BAD_WORK)/obj/Vbbe_tb +test=$$test +seed=1 +period_ns=0.941 > $(BENCH_BAD_WORK)/$$test.log 2>&1; \
+	done
+	@status=0; \
+	grep -q '^BENCH PASS' $(BENCH_BAD_WORK)/reset_core.log $(BENCH_BAD_WORK)/reset_cfg.log && { echo "a run passed with late resets"; status=1; }; \
+	grep -m 1 'trap_ready is not 1 in the first cycle after a core reset' $(BENCH_BAD_WORK)/reset_core.log \
+	  || { echo "the core reset check did not fail, see $(BENCH_BAD_WORK)/reset_core.log"; status=1; }; \
+	grep -m 1 'cfg_ack did not rise at the edge that ends the first cycle after a configuration reset' $(BENCH_BAD_WORK)/reset_cfg.log \
+	  || { echo "the configuration reset check did not fail, see $(BENCH_BAD_WORK)/reset_cfg.log"; status=1; }; \
+	[ $$status -eq 0 ] && echo "both first-cycle checks failed on late resets, as they must"; \
+	exit $$status
+
 .PHONY: help
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-cts  ORFS stages of bbe_slice in build/bbe_slice"

@@ -223,9 +223,16 @@ behave behind them. In short:
 - After scan shift both reset pins must be held low together for at least
   five clk_cfg cycles before functional use (specification, Scan).
 
-The testbench runs reset_core, reset_cfg and commit_reset cover each reset
-alone in mid-traffic and an access in the first cycle after it ends. They
-pass on the RTL and on both netlists in top-signoff-2.
+The testbench runs reset_core, reset_cfg and commit_reset apply each reset
+alone in mid-traffic. In every run the bench checks the first cycle after
+each synchronized reset: a trapezoid beat on the port in that cycle, held
+from before the reset ended or offered then, must see trap_ready at 1 and is
+taken at the edge that ends the cycle, and a configuration request sampled
+at that edge must be acknowledged there. reset_core holds a real beat on
+the port through its first core reset; reset_cfg and commit_reset hold a
+request through each configuration reset. `make bench-reset-bad` runs the
+bench on the RTL with both reset synchronizers one stage longer and passes
+only if both checks fail.
 
 Power
 -----

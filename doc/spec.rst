@@ -201,32 +201,37 @@ Top level
 Loader and row tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-trap_data is registered at the west edge. Accepted trapezoids of a tile are
-written into the loading pair of trapezoid SRAMs at consecutive indices, index
-``i`` to bank ``i % 2`` at address ``i / 2``. The two pairs alternate: one
-loads while the other is rasterized. trap_ready is 0 while neither pair is
-free, and during a core reset.
+trap_data is registered at the west edge. The trapezoids of a tile that pass
+the checks below and cover at least one subrow are written into the loading
+pair of trapezoid SRAMs at consecutive indices, index ``i`` to bank ``i % 2``
+at address ``i / 2``. The two pairs alternate: one loads while the other is
+rasterized. trap_ready is 1 except while both pairs hold a tile, and during a
+core reset; its register is 1 in reset, so the port takes a beat in the first
+cycle after one.
 
 The loader checks each beat for overflow and sort order only. It has no
 layer check, because the configuration that a tile will run with is not known
-while the tile loads, so every trapezoid that passes both checks is stored and
-becomes the reference top. The layer is checked in the edge generator.
+while the tile loads, so every trapezoid that passes both checks counts
+toward the 512 and becomes the reference top. The layer is checked in the
+edge generator.
+
+A trapezoid with ``bottom <= top`` draws nothing, so it is counted and sets
+the reference top but is not written: no row spends a read on it. The loader
+keeps a layer mask of such trapezoids for each pair, a bit for each of layers
+1 to 3, and the edge generator checks it as the tile enters. The scanner
+passes only layer bits 1:0 on, so layers 4 to 7, which are above every layer
+count, are handled here too: such a trapezoid is treated as one that covers
+nothing, and sets ERR_LAYER as it is taken.
 
 Each SRAM word holds the beat in bits 103:0 and the trapezoid's last pixel
-row, ``(bottom - 1) >> 2`` limited to 63, in bits 109:104. Bit 110 is set
-when ``bottom <= top`` (a trapezoid that covers no subrow), and bits 127:111
-are 0.
-
-The scanner passes only layer bits 1:0 on, so layers 4 to 7, which are above
-every layer count, are handled here. The loader stores such a trapezoid with
-its bottom field at 0, so it is read once and draws nothing, and sets
-ERR_LAYER as it stores it.
+row, ``(bottom - 1) >> 2`` limited to 63, in bits 109:104. Bits 127:110 are
+0.
 
 Each pair has a row table of 64 entries of 10 bits. Entry ``r`` holds the
-first index whose top subrow is greater than ``4r + 3``, which ends the
-candidates of row ``r``. The tile-end beat fills the entries not yet set with
-the tile's count. The scanner never reads an index at or above the count, so
-no stale entry of an earlier tile is rasterized.
+first stored index whose top subrow is greater than ``4r + 3``, which ends
+the candidates of row ``r``. The tile-end beat fills the entries not yet set
+with the tile's stored count. The scanner never reads an index at or above
+that count, so no stale entry of an earlier tile is rasterized.
 
 Scanner
 ~~~~~~~
@@ -239,7 +244,7 @@ bank has candidates for the row (its live entries below the row table's tail,
 found by a find-next-set), and reads the list otherwise, which gives the two
 lowest ready slots. SRAM and list read data are registered in the cycle after
 the read, and a stalled scanner keeps its read in a skid register. A row with
-``T`` live entries, of which ``E`` and ``O`` are read from the even and odd
+``T`` live entries (trapezoids that cover nothing are never among them), of which ``E`` and ``O`` are read from the even and odd
 bank, costs ``max(E, O, ceil(T / 2))`` read cycles. A short row whose list
 entries still wait for their SRAM word can take up to two cycles more.
 
@@ -247,7 +252,7 @@ Every bank read before row 63 asks for a free slot in the cycle it is picked,
 because no entry continues past row 63. A granted entry leaves its bitmap at
 once and waits in its slot until its SRAM word reaches the data stage, three
 cycles later. The word's last-row field then frees the slot if the entry ends
-in that row (or covers no subrow), and otherwise fills it for the next rows. A
+in that row, and otherwise fills it for the next rows. A
 list entry read in its last row frees its slot one cycle after the read, once
 its data has been read out. A read that was refused a slot leaves its bitmap
 when its word shows that it ends. If it continues, it takes a free slot at
@@ -291,6 +296,10 @@ layers are checked, so both happen in item order:
   count, which by then belongs to the item's own tile. A trapezoid at or above
   it loses its spans and sets ERR_LAYER. The same stage labels the item with
   the working copy, and the label goes with its spans into the records.
+- The item that switches the configuration also checks the tile's mask of
+  layers of trapezoids that cover nothing, which the scanner takes from the
+  loader with the tile, against the tile's layer count, and sets ERR_LAYER
+  for a layer at or above it.
 
 Layer pairing
 ~~~~~~~~~~~~~

@@ -17,7 +17,8 @@ def scanner_cycles(tiles, slots=LIST_SLOTS, costs=None):
     still running. With costs, the read cycles of every row are appended to it.
     """
     for tile in tiles:
-        last = [min(TILE_ROWS - 1, (bottom - 1) >> 2) if bottom > top else -1 for _, top, bottom in tile]
+        tile = [(layer, top, bottom) for layer, top, bottom in tile if bottom > top]  # only these are stored
+        last = [min(TILE_ROWS - 1, (bottom - 1) >> 2) for _, top, bottom in tile]
         tails = [sum(1 for _, top, _ in tile if top <= 4 * row + 3) for row in range(TILE_ROWS)]
         live = [set(range(bank, len(tile), BANKS)) for bank in range(BANKS)]
         candidates = [{index for index in bank if index < tails[0]} for bank in live]

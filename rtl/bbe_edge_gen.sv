@@ -13,6 +13,7 @@ module bbe_edge_gen (
   input  logic [1:0][100:0]  item_trapezoid,
   input  logic               waiting_valid,    // a committed configuration waits for the next tile
   input  logic [2:0]         waiting_layers,
+  input  logic [3:0]         tile_empty_layers, // layers of the tile's trapezoids that cover nothing
   output logic               tile_enter,       // first item of a tile's row 0 taken
   output logic               copy,             // working copy index
   output logic               layer_drop,
@@ -54,6 +55,8 @@ module bbe_edge_gen (
   logic             tile_open;        // a tile's row 0 has been taken
   logic [2:0]       layer_count;      // working copy, 1 to 4
   logic [1:0]       bad_layer;
+  logic [2:0]       enter_count;      // layer count of the entering tile
+  logic             empty_drop;
 
   logic [1:0][8:0]  offset_next;
   logic [1:0][3:0]  covered_next;
@@ -112,8 +115,10 @@ module bbe_edge_gen (
   end
 
   // LAYER CHECK
-  // Spans of a layer at or above the count are dropped. Every trapezoid is
-  // read at least once, so each one with a bad layer raises the error.
+  // Spans of a layer at or above the count are dropped. Every stored
+  // trapezoid is read at least once, so each one with a bad layer raises the
+  // error. Trapezoids that cover nothing are not stored; the loader keeps
+  // their layers for each tile, checked here as the tile enters.
   always_comb begin
     checked_tag = offset_tag;
     for (int b = 0; b < 2; b++) begin
@@ -123,7 +128,14 @@ module bbe_edge_gen (
     checked_tag.copy = copy;
   end
 
-  assign layer_drop = advance && offset_tag.valid && (offset_tag.read & bad_layer) != 2'b00;
+  always_comb begin
+    enter_count = waiting_valid ? waiting_layers : layer_count;
+    empty_drop = 1'b0;
+    for (int l = 1; l < 4; l++)
+      empty_drop = empty_drop || tile_empty_layers[l] && 3'(l) >= enter_count;
+  end
+
+  assign layer_drop = advance && offset_tag.valid && (offset_tag.read & bad_layer) != 2'b00 || tile_enter && empty_drop;
 
   // PIPELINE CLOCKS
   // Only the tag valid bits are reset, and the tag gate opens in reset

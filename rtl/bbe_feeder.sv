@@ -38,6 +38,8 @@ module bbe_feeder (
   logic [1:0]             pair_full;
   logic [1:0]             pair_stripe_first;
   logic [1:0]             pair_stripe_end;
+  logic [1:0][3:0]        pair_empty_layers;
+  logic [3:0]             tile_empty_layers;
   logic                   release_valid;
   logic                   release_pair;
   logic                   loader_empty;
@@ -92,6 +94,7 @@ module bbe_feeder (
     .pair_full         (pair_full),
     .pair_stripe_first (pair_stripe_first),
     .pair_stripe_end   (pair_stripe_end),
+    .pair_empty_layers (pair_empty_layers),
     .release_valid     (release_valid),
     .release_pair      (release_pair),
     .loader_empty      (loader_empty),
@@ -139,6 +142,7 @@ module bbe_feeder (
     .pair_full         (pair_full),
     .pair_stripe_first (pair_stripe_first),
     .pair_stripe_end   (pair_stripe_end),
+    .pair_empty_layers (pair_empty_layers),
     .release_valid     (release_valid),
     .release_pair      (release_pair),
     .read_valid        (read_valid),
@@ -150,6 +154,7 @@ module bbe_feeder (
     .item_row_last     (item_row_last),
     .item_stripe_first (item_stripe_first),
     .item_stripe_end   (item_stripe_end),
+    .tile_empty_layers (tile_empty_layers),
     .item_read         (item_read),
     .item_trapezoid    (item_trapezoid),
     .busy              (scanner_busy)
@@ -169,6 +174,7 @@ module bbe_feeder (
     .item_trapezoid    (item_trapezoid),
     .waiting_valid     (waiting_valid),
     .waiting_layers    (waiting_layers),
+    .tile_empty_layers (tile_empty_layers),
     .tile_enter        (tile_enter),
     .copy              (copy),
     .layer_drop        (layer_drop),

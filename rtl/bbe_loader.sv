@@ -19,6 +19,7 @@ module bbe_loader (
   output logic [1:0]   pair_full,
   output logic [1:0]   pair_stripe_first,
   output logic [1:0]   pair_stripe_end,
+  output logic [1:0][3:0] pair_empty_layers, // layers of the pair's trapezoids that cover nothing
   input  logic         release_valid,
   input  logic         release_pair,
   output logic         loader_empty,
@@ -30,6 +31,8 @@ module bbe_loader (
   logic         ready;
   logic         load_pair;
   logic [9:0]   count;                      // trapezoids taken into the loading tile
+  logic [9:0]   stored;                     // of them, those written to the SRAMs
+  logic [3:0]   empty_layers;               // layers of those that cover nothing
   logic [7:0]   last_top;
   logic         next_stripe_first;
   logic [1:0][63:0][9:0] row_table;
@@ -39,7 +42,6 @@ module bbe_loader (
   logic [7:0]   beat_top;
   logic [8:0]   beat_bottom;
   logic         high_layer;
-  logic [8:0]   stored_bottom;
   logic [8:0]   last_subrow;
   logic [5:0]   last_row;
   logic         covers_nothing;
@@ -82,8 +84,8 @@ module bbe_loader (
   assign tile_end = beat_valid && beat_end;
 
   // Layers 4 to 7 lie above every layer count, and the scanner passes only
-  // layer bits 1:0 on. They are stored with bottom 0, which draws nothing,
-  // and raise the error here.
+  // layer bits 1:0 on. They draw nothing, so they are taken like a
+  // trapezoid that covers nothing, and raise the error here.
   assign high_layer = beat[4];
 
   always_ff @(posedge clk) begin
@@ -103,31 +105,43 @@ module bbe_loader (
   // Stored beside the beat so that the scanner can clear an ending entry
   // with a short compare at the SRAM output. Bottoms past subrow 256 end in
   // row 63.
-  assign stored_bottom = high_layer ? 9'd0 : beat_bottom;
-  assign last_subrow = stored_bottom - 9'd1;
+  assign last_subrow = beat_bottom - 9'd1;
   assign last_row = last_subrow[8] ? 6'd63 : last_subrow[7:2];
-  assign covers_nothing = stored_bottom <= {1'b0, beat_top};
 
   // SRAM WRITE
-  assign write_enable = take;
-  assign write_bank = count[0];
-  assign write_address = count[8:1];
-  assign write_data = {covers_nothing, last_row, beat[103:22], stored_bottom, beat[12:0]};
+  // A trapezoid that covers nothing is counted, becomes the reference top
+  // and sets the row tables like any other, but is not written, so that no
+  // row spends a read on it. Its layer is kept for the layer check, which
+  // needs the configuration that the tile is rasterized with. Bit 110 is
+  // spare.
+  assign covers_nothing = high_layer || beat_bottom <= {1'b0, beat_top};
+  assign write_enable = take && !covers_nothing;
+  assign write_bank = stored[0];
+  assign write_address = stored[8:1];
+  assign write_data = {1'b0, last_row, beat[103:22], beat_bottom, beat[12:0]};
 
   // LOADING TILE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 10'd0;
+      stored <= 10'd0;
+      empty_layers <= 4'd0;
       last_top <= 8'd0;
       load_pair <= 1'b0;
       next_stripe_first <= 1'b1;
     end else if (tile_end) begin
       count <= 10'd0;
+      stored <= 10'd0;
+      empty_layers <= 4'd0;
       last_top <= 8'd0;
       load_pair <= !load_pair;
       next_stripe_first <= beat[1];
     end else if (take) begin
       count <= count + 10'd1;
+      if (!covers_nothing)
+        stored <= stored + 10'd1;
+      else if (!high_layer)
+        empty_layers[beat[3:2]] <= 1'b1;
       last_top <= beat_top;
     end
   end
@@ -136,6 +150,7 @@ module bbe_loader (
     if (tile_end) begin
       pair_stripe_first[load_pair] <= next_stripe_first;
       pair_stripe_end[load_pair] <= beat[1];
+      pair_empty_layers[load_pair] <= empty_layers;
     end
   end
 
@@ -167,20 +182,21 @@ module bbe_loader (
     next_target = next_load_pair ^ (accept && trap_data[0]);
   end
 
+  // Both pairs are free after a reset, so the register is 1 in reset and
+  // the port takes a beat in the first cycle after it.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ready <= 1'b0;
+      ready <= 1'b1;
     else
       ready <= !next_full[next_target];
   end
 
-  // Gated with the reset itself so that no beat is taken in the first
-  // cycle of a reset.
+  // Gated with the reset itself so that no beat is taken during a reset.
   assign trap_ready = ready && rst_n;
 
   // ROW TABLES
-  // Entry r holds the first index whose top lies below row r. The tile-end
-  // beat fills the entries not yet written with the count.
+  // Entry r holds the first stored index whose top lies below row r. The
+  // tile-end beat fills the entries not yet written with the stored count.
   always_comb begin
     for (int r = 0; r < 64; r++)
       table_write[r] = r >= last_top[7:2] && (tile_end || (take && r < beat_top[7:2]));
@@ -199,7 +215,7 @@ module bbe_loader (
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= count;
+        entry <= stored;
       end
 
       assign row_table[p][r] = entry;

@@ -11,6 +11,7 @@ module bbe_scanner (
   input  logic [1:0]             pair_full,
   input  logic [1:0]             pair_stripe_first,
   input  logic [1:0]             pair_stripe_end,
+  input  logic [1:0][3:0]        pair_empty_layers,
   output logic                   release_valid,
   output logic                   release_pair,
   output logic [1:0]             read_valid,       // per bank
@@ -22,6 +23,7 @@ module bbe_scanner (
   output logic                   item_row_last,
   output logic                   item_stripe_first,
   output logic                   item_stripe_end,
+  output logic [3:0]             tile_empty_layers, // of the raster pair, for the layer check
   output logic [1:0]             item_read,
   output logic [1:0][100:0]      item_trapezoid,   // beat bits 103:5 and 3:2
   output logic                   busy
@@ -93,7 +95,7 @@ module bbe_scanner (
   logic            data_new;
   logic [1:0][1:0][100:0] data_trapezoid;
   logic [1:0][1:0][5:0]   data_last;
-  logic [1:0][1:0]        data_ended;        // covers nothing or ends in the read's row
+  logic [1:0][1:0]        data_ended;        // ends in the read's row
   logic [1:0][100:0]      skid_trapezoid;
   logic [1:0][5:0]        skid_last;
   logic [1:0]             skid_ended;
@@ -190,6 +192,7 @@ module bbe_scanner (
     if (tile_start) begin
       stripe_first <= pair_stripe_first[!pair];
       stripe_end <= pair_stripe_end[!pair];
+      tile_empty_layers <= pair_empty_layers[!pair];
     end
   end
 
@@ -328,7 +331,7 @@ module bbe_scanner (
       for (int b = 0; b < 2; b++) begin
         data_trapezoid[p][b] <= {read_data[p][b][103:5], read_data[p][b][3:2]};
         data_last[p][b] <= read_data[p][b][109:104];
-        data_ended[p][b] <= read_data[p][b][110] || read_data[p][b][109:104] == memory_tag.row;
+        data_ended[p][b] <= read_data[p][b][109:104] == memory_tag.row;
       end
     end
   end

@@ -59,6 +59,8 @@ run_check top-floorplan make top-floorplan NUM_CORES=$share
 tally $?
 run_check top-floorplan-check make top-check
 tally $?
+run_check bench-reset-bad-input make bench-reset-bad NUM_CORES=$share
+tally $?
 
 wait $function_job
 cat build/ci/function.out

@@ -159,6 +159,7 @@ module bbe_tb;
   bit           trap_dummy = 1'b0;     // the beat on the port is RESET_BEAT
   bit           reset_beats = 1'b0;    // offer RESET_BEAT while the queue is empty
   longint       trap_taken = 0;
+  int           core_first_checks = 0; // beats on the port in the first cycle after a core reset
 
   function automatic bit trap_idle();
     return trap_queue.size() == 0 && trap_gap == 0 && (!trap_valid || trap_dummy);
@@ -206,6 +207,15 @@ module bbe_tb;
 
       if (checking && trap_ready !== 1'b0 && trap_ready !== 1'b1)
         fail($sformatf("trap_ready is %b", trap_ready));
+
+      // First cycle after a core reset: the synchronized reset ended at the last edge, the
+      // second one that sampled the pin high, and both pairs are free. A beat on the port,
+      // held from before that edge or offered now, is taken at the next edge.
+      if (checking && core_pins[2:0] == 3'b011 && trap_valid && !trap_dummy) begin
+        core_first_checks++;
+        if (trap_ready !== 1'b1)
+          fail("trap_ready is not 1 in the first cycle after a core reset, so the beat waiting on the port is not taken at the edge that ends it");
+      end
       trap_taking = trap_valid && trap_ready === 1'b1;
     end
   end
@@ -305,6 +315,7 @@ module bbe_tb;
   // CONFIGURATION PORT MONITOR
   bit          cfg_ack_before = 1'b0;
   logic [31:0] cfg_rdata_before = 32'h0;
+  int          cfg_first_checks = 0;     // requests sampled in the first cycle after a configuration reset
 
   initial begin
     forever begin
@@ -329,6 +340,14 @@ module bbe_tb;
             fail("cfg_ack did not fall at the end of the cycle that sampled cfg_req at 0");
           if (cfg_ack_before && cfg_ack === 1'b1 && cfg_rdata !== cfg_rdata_before)
             fail("cfg_rdata changed while cfg_ack was 1");
+        end
+
+        // The edge that ended the first cycle after a configuration reset sampled a request,
+        // so the access starts there.
+        if (cfg_pins == 4'b0111 && cfg_req_sampled) begin
+          cfg_first_checks++;
+          if (cfg_ack !== 1'b1)
+            fail("cfg_ack did not rise at the edge that ends the first cycle after a configuration reset");
         end
       end
       cfg_ack_before = cfg_ack === 1'b1;
@@ -557,7 +576,8 @@ module bbe_tb;
     if (expected[expect_index][167:164] != KIND_END)
       fail("the expected beats hold a segment that no core reset ended");
     repeat (300) @(negedge clk_core);
-    $display("test %s: %0d beats taken, %0d beats checked, %0d errors", test_name, trap_taken, beats_checked, errors);
+    $display("test %s: %0d beats taken, %0d beats checked, %0d first-cycle checks after core resets and %0d after configuration resets, %0d errors",
+             test_name, trap_taken, beats_checked, core_first_checks, cfg_first_checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -71,7 +71,10 @@ def trap_fields(data):
 
 
 def row_costs(traps, steps):
-    """max(P, R, S) for every row of a tile, after the throughput rule of the interface."""
+    """max(P, R, S) for every row of a tile, after the throughput rule of the interface.
+
+    Trapezoids that cover nothing, layers 4 to 7 among them, are not stored, so they read nothing."""
+    traps = [data for data in traps if trap_fields(data)[0] < 4 and trap_fields(data)[2] > trap_fields(data)[1]]
     live = list(range(len(traps)))
     costs = []
     for row in range(64):
@@ -486,12 +489,13 @@ def reset_core():
     case.idle()
 
     # A one-cycle reset while the output is stalled, so that the feeder is held with trapezoids in the
-    # edge generator, then a tile with shapes in its first rows
+    # edge generator, then a tile with shapes in its first rows. Five tiles fill the output buffer and
+    # hold the scanner in the fifth, after its last beat has been taken.
     case.cov_stall(5000)
-    for number in range(6):
+    for number in range(5):
         case.tile(banded_tile(case, 4, 30))
     case.command(OP_WAIT_TRAP)
-    case.wait_core(3000)
+    case.wait_core(1500)
     case.core_reset(hold=0)
     case.core_release()
     case.tile([rect(0, 0, 6, 2000, 9000), rect(0, 1, 12, 8000, 15000), rect(0, 4, 9, 0, 3000)], stripe_end=True)
@@ -1090,14 +1094,18 @@ def limits():
     case.settle()
     case.status()
 
-    # A bad layer below 4 that covers no subrow is read once in its top row, and that read alone
-    # must set ERR_LAYER: bottom at top in mid-tile, then bottom below top in the last row.
-    for traps in ([rect(0, 10, 40, 0, 3000), rect(3, 61, 61, 0, 1000), rect(1, 70, 90, 2000, 5000)],
-                  [rect(1, 30, 34, 500, 900), rect(2, 254, 7, 0, 4000)]):
+    # A bad layer below 4 that covers no subrow must set ERR_LAYER alone: bottom at top in mid-tile, in
+    # the second tile after a reset (the second trapezoid pair), then bottom below top in the last row,
+    # in the first tile (the first pair).
+    for before, traps in (([rect(0, 20, 40, 0, 3000)],
+                           [rect(0, 10, 40, 0, 3000), rect(3, 61, 61, 0, 1000), rect(1, 70, 90, 2000, 5000)]),
+                          ([], [rect(1, 30, 34, 500, 900), rect(2, 254, 7, 0, 4000)])):
         case.idle()
         case.core_reset()
         case.core_release()
         case.switch(program, control(1, 2), idle=True)
+        if before:
+            case.tile(before)
         case.tile(traps, stripe_end=True)
         case.settle()
         case.status()
@@ -1157,6 +1165,30 @@ def scan_cost():
         start = case.segment + 2
         case.tile(odd_span_tile(case, counts))
         case.figure(f"odd{sum(counts)}_cycles", start, start + 2 * 62, mean=8.0, row=8)
+
+    # (h) trapezoids that cover nothing cost no read. Rows 0 to 15 each hold fifteen entries in
+    # layers 0 0 0 0 1 1 1 2 2 2 3 3 1 2 3, the fourteenth covering nothing, so 4, 4, 3 and 3 spans;
+    # five such tiles back to back. Then sixteen full-height entries, four a layer, with one entry
+    # that covers nothing in rows 4, 12, ..., 60: 16 reads a row. Every row takes 8 cycles and
+    # every tile 512.
+    start = case.segment + 2
+    for number in range(5):
+        traps = []
+        for row in range(16):
+            for index, layer in enumerate((0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 1, 2, 3)):
+                left = 1000 * index + case.random.randint(0, 300)
+                bottom = 4 * row if index == 13 else 4 * row + 4
+                traps.append(rect(layer, 4 * row, bottom, left, left + 600))
+        case.tile(traps)
+    case.figure("emptyA_rows", start, start + 2 * 64 * 4, mean=8.0, row=8)
+    start = case.segment + 2
+    for number in range(3):
+        traps = workload_tile(case, 0)
+        for row in range(4, 64, 8):
+            top = 4 * row + case.random.randint(0, 3)
+            traps.append(trapezoid((row // 8) % 4, top, top - case.random.randint(0, 3), 2000, 9000, 100, -100))
+        case.tile(traps)
+    case.figure("emptyB_rows", start, start + 2 * 64 * 2, mean=8.0, row=8)
     case.tile(workload_tile(case, 0), stripe_end=True)
     case.idle()
     return case

@@ -11,35 +11,19 @@ hardened block `bbe_slice` own eight pixel columns each.
 
 <img src="runs/bbe_route4.png" width="560" alt="bbe routed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
 
-Both levels are signed off. Release 1.0 is commit c0f3c9a: `make signoff`
-from a clean checkout (runs/release-1.0.rst) built both levels to GDS and
-ended in SIGNOFF PASS on `bbe_slice` (28 checks) and on `bbe` (30 checks),
-every own script passed, and `signoff run --release` passed on each level.
-The top is the fourth layout (RTL of d25c5e7) with the second version of the
-ECO stage, which holds the trap\_ and cov\_ port registers within 20 ps of
-the top flops' mean clock arrival and sizes up the broadcast drivers that
-routing left over the slew limit. The sign-off configuration's pending list
-is empty. What stays estimated or weak is listed in doc/integration.rst
-(Open items): the SRAMs' typical-only Liberty, release 1.0's late-only
-clock-to-output in its hand-off models, and the slice views' output load.
+The design is not signed off. The RTL of this commit takes the first
+trapezoid beat after a core reset in the first cycle after the reset, and
+stores no trapezoid that covers nothing, so such a trapezoid costs no row time
+(doc/spec.rst, Loader and row tables). No `make signoff` run of this RTL has
+been recorded yet.
 
-Release 1.0.1 is prepared but not made: `make handoff` now writes an early
-timing model beside each late one at SS and FF, with every clock-to-output
-table measured at the port, the ECO stage stands as built when its inputs
-are unchanged, scan shift reads the variant that sign-off reads, and `make
-release` runs the whole release from a clean checkout. Its release run has
-not been made yet (runs/release-1.0.1.rst): an attempt at 88b2569 was
-stopped after 4 h 18 min, in the ECO stage, and every figure it reached
-equals release 1.0's. The side-by-side steps of `make signoff` and `make
-release` have run only with stand-in steps so far. The table below is
-release 1.0's.
-
-RTL freeze is at d8a2a16, whose RTL is that of ce54657. e2f9307 changed the
-feeder and the sequencer after the freeze, with the second design review
-(doc/design_review.rst, R2-1 to R2-6) as its reason, and d25c5e7 keeps the
-scan list's count flags as registers (a retiming proved equal by
-k-induction), with the top's worst setup path in top-signoff-2 as its
-reason. The slice's RTL is the same in all of them.
+Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
+`make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
+and finished by a second `make signoff` in the same build folder, so it is not
+the single straight run from a clean checkout that sign-off asks for. The
+table below gives the figures of release 1.0's layout, except the rows marked
+with this RTL's bench runs. What stays estimated or weak is listed in
+doc/integration.rst (Open items).
 
 ## Targets and results
 
