@@ -271,7 +271,10 @@ plan. R2-6 was found by the directed tests of R2-4.
        9 cycles a row.
      - serious
      - The row's last cycle sends its lowest leftover single in the free
-       place of the queue.
+       place of the queue. A trapezoid that covers nothing took a read lane,
+       which could leave two singles at a row's end and a drain cycle, so
+       such trapezoids are no longer stored or read.
      - closed: scan_cost odd15 and odd13 tiles at 8.00 (9.00 before),
-       release-1.0
+       release-1.0; emptyA and emptyB tiles at 8.00 (8.20 and 8.12
+       before), ee771f0 (runs/reset_and_empty.rst)
 

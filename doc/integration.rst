@@ -460,3 +460,14 @@ is still open or estimated:
   which hands them over, has not been made yet (runs/release-1.0.1.rst);
   until then chip hold on those outputs needs flat timing with the
   netlists and SPEF.
+- The specification (Scanner) says that a short row whose list entries still
+  wait for their SRAM word can take up to two read cycles more. A scratch
+  case on ee771f0 measured a row that needs one cycle taking four. The
+  interface states only lower bounds for a row, so no port rule is broken,
+  but the specification's figure is not confirmed.
+- A configuration reset of one cycle that begins at the edge which accepts
+  a commit can leave the core's acknowledge of that commit to rise after the
+  reset, and a commit started in the first cycle after the reset is then
+  acknowledged by it. Read from the RTL, not simulated: the core still sees
+  the new request rise and applies the new set, but COMMIT_PENDING may fall
+  before it does.

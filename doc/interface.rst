@@ -66,7 +66,8 @@ are sent in order of non-decreasing top subrow.
 bits     field       meaning
 ======== =========== =====================================================================
 0        tile_end    1: this beat ends the tile; bits 127:2 are ignored
-1        stripe_end  with tile_end: this tile is the last tile of its stripe
+1        stripe_end  with tile_end: this tile is the last tile of its stripe,
+                     ignored on a trapezoid beat
 4:2      layer       layer index, 0 to 7
 12:5     top         first covered subrow, 0 to 255
 21:13    bottom      first subrow below the trapezoid, 0 to 511 (half-open)
@@ -78,7 +79,7 @@ bits     field       meaning
 ======== =========== =====================================================================
 
 A trapezoid covers subrows ``top`` to ``bottom - 1``. A trapezoid with
-``bottom <= top`` covers nothing but is loaded and counted like any other.
+``bottom <= top`` covers nothing but is accepted and counted like any other.
 
 For a covered subrow ``s`` each edge is
 
@@ -96,6 +97,12 @@ A tile ends with a tile-end beat. An empty tile is a lone tile-end beat and
 still produces 64 rows. The tile after a tile with ``stripe_end`` set, and the
 first tile after a core reset, start a new stripe.
 
+The engine holds two tiles, each in a pair of trapezoid SRAMs, and loads one
+while it rasterizes the other. A pair holds a tile from the cycle after the
+tile's tile-end beat is taken until three cycles after the tile has rasterized
+its row 63. trap_ready is 1 except while both trapezoid pairs hold a tile, and
+during a core reset. trap_valid may fall before its beat is taken.
+
 Input errors
 ~~~~~~~~~~~~
 
@@ -105,7 +112,8 @@ sticky error bit:
 =========================== ================================================================ ===============
 case                        outcome                                                          status bit
 =========================== ================================================================ ===============
-513th and later trapezoid   dropped; the tile keeps its first 512 trapezoids                 ERR_OVERFLOW
+513th and later trapezoid   dropped, so the tile keeps its first 512 trapezoids. Trapezoids  ERR_OVERFLOW
+                            dropped as unsorted do not count toward the 512.
 unsorted top                top below the last stored trapezoid's top in the same tile        ERR_UNSORTED
 bad layer                   layer at or above the layer count of the configuration that the  ERR_LAYER
                             tile is rasterized with (see Configuration timing)
@@ -135,10 +143,12 @@ Each row leaves as two beats, pixels 0 to 31 first and pixels 32 to 63 second.
 Pixel ``j`` of a beat is in bits ``5j + 4`` to ``5j``. Every value lies in 0
 to 16. ``cov_last`` is 1 on the second beat of row 63. Rows leave in order,
 row 0 to 63 of each tile, tile after tile. cov_data, cov_last and cov_valid
-hold while cov_valid is 1 and cov_ready is 0.
+hold while cov_valid is 1 and cov_ready is 0. The engine sends at most one row
+every four cycles.
 
 A tile's row 63 is biased with the next tile's row 0, so it leaves only once
-that row has been combined, or at once when the tile ends its stripe.
+that row has been combined, or at once when the tile ends its stripe. Rows 0
+to 62 leave without waiting for the next tile.
 
 Boolean program
 ~~~~~~~~~~~~~~~
@@ -229,7 +239,9 @@ bit   name             meaning
 ===== ================ ========================================================
 
 Bits 0, 2, 8, 9 and 10 come from clk_core through synchronizers, so they
-follow the core's state by up to three clk_cfg cycles.
+follow the core's state by up to three clk_cfg cycles, and the core's state
+follows the event at its ports (a trapezoid beat taken, the last coverage beat
+taken, the start of a core reset) by at most two clk_core cycles.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -239,9 +251,9 @@ cfg_write, cfg_addr and cfg_wdata, and holds them until it sees cfg_ack. The
 block starts the access in a cycle where it samples cfg_req at 1 and cfg_ack
 is 0. At the end of that cycle a write takes effect, and cfg_ack rises with
 cfg_rdata for a read. cfg_ack stays 1 until the block samples cfg_req at 0,
-and falls at the end of that cycle. cfg_rdata is 0 while cfg_ack is 0. Each
-access therefore takes at least three cycles. While clk_cfg is in reset,
-cfg_ack is 0 and no access starts.
+and falls at the end of that cycle. cfg_rdata is 0 while cfg_ack is 0 and
+during a write's acknowledge. Each access therefore takes at least three
+cycles. While clk_cfg is in reset, cfg_ack is 0 and no access starts.
 
 Commit protocol
 ~~~~~~~~~~~~~~~
@@ -249,7 +261,8 @@ Commit protocol
 A write to COMMIT checks the staging set. It is refused, and sets ERR_COMMIT,
 when the step count is 0 or above 8, the layer count is 0 or above 4, or any
 step below the step count has an operand code above 8 or a destination code
-above 4. A refused commit changes nothing else.
+above 4 (the last step's destination too, although the step ignores it). A
+refused commit changes nothing else.
 
 An accepted commit copies the staging set into the held set and sends it to
 clk_core with a four-phase request and acknowledge, each through a two-flop
@@ -267,8 +280,9 @@ staging write while a commit is outstanding      changes staging only
 commit with step count 0                         refused, ERR_COMMIT set
 commit while clk_core is in reset                the request waits; clk_core applies it after its reset ends
 core reset during a commit                       the commit is applied after the reset, or was applied before it and
-                                                 is lost to the reset; CONFIGURED shows which, and software commits
-                                                 again while it is 0
+                                                 is lost to the reset. CONFIGURED shows which in the STATUS reads
+                                                 after the one that first shows COMMIT_PENDING at 0, and software
+                                                 commits again while it is 0
 configuration reset during a commit              the pending set is dropped; the outstanding commit is applied whole
                                                  or not at all, never in part
 ================================================ ===================================================================
@@ -282,9 +296,11 @@ working copy when the next tile starts its row 0, that is, when the engine
 begins to rasterize that row, whether or not the row holds any trapezoid. A
 wholly empty tile therefore switches too. A tile starts after its tile-end
 beat has been accepted and after the tile before it has rasterized its row
-63. A commit applies to a tile that is still loading, or loaded and waiting,
-when the commit completes (COMMIT_PENDING falls), however many of its beats
-were sent before.
+63. Rasterizing a row takes at least ``ceil(T / 2)`` cycles, and at least
+one, where ``T`` counts the tile's trapezoids of layers 0 to 3 with a subrow in
+that row. A commit applies to a tile that is still loading, or loaded and
+waiting, when the commit completes (COMMIT_PENDING falls), however many of its
+beats were sent before.
 
 Every row of a tile uses the configuration that the tile started with, for
 its program, its layer count and its bias mode, even when its steps and bias
@@ -323,7 +339,10 @@ Configuration reset (rst_cfg_n) alone:
 - cfg_ack is 0 and no access starts while it lasts.
 - The staging set returns to the default configuration, the pending set and
   ERR_COMMIT clear, and the request is dropped. The held set keeps its value.
-- A new commit waits until the acknowledge from the core has fallen.
+- COMMIT_PENDING is 1 while the acknowledge of a request from before the
+  reset is up. That acknowledge can rise after a short reset has ended, and
+  it has fallen by the third cycle after the first cycle of the reset. A new
+  commit waits until it has fallen.
 - clk_core keeps its working and waiting copies and goes on.
 
 After scan shift both reset pins must be held low together for at least five
@@ -356,7 +375,21 @@ Throughput
 ----------
 
 A row slot lasts at least ``max(P, R, S)`` cycles, where ``P`` is the sum over
-layers of ``ceil(n / 2)`` for ``n`` spans of a layer in the row, ``R`` is the
-number of SRAM read cycles of the row and ``S`` is the step count. A row of
+layers of ``ceil(n / 2)`` for ``n`` spans of a layer in the row, ``R`` is
+``ceil(T / 2)`` for the row's ``T`` trapezoids as counted under Configuration
+timing, and ``S`` is the step count. Longer slots are free. A trapezoid that
+covers nothing, or has a layer code of 4 to 7, adds no span and no read, so it
+counts in neither ``P`` nor ``R``, although it counts toward the 512. A row of
 four layers with four spans each and an eight-step program takes 8 cycles in
 steady state.
+
+Tiles sent back to back are also limited by loading. The beats of a tile are
+taken one a cycle into the pair that the tile before last frees (see Tiles and
+stripes), and the tile begins its row 0 at the earliest in the fourth cycle
+after its tile-end beat is taken. The start of a tile of ``n`` trapezoids
+therefore follows the start of the tile before last by at least
+``D + n + 7`` cycles, where ``D`` is the time that the tile before last takes
+to rasterize, so back-to-back tiles take at least ``(D + n + 7) / 2`` cycles
+each on average. With eight-step rows, 8 trapezoids in row 0 and 16 in every
+other row, ``D`` is 508, and tiles of 512 trapezoids take 513 and 514 cycles in
+turn.

@@ -8,8 +8,10 @@ e2f9307, the second design review's fixes (review2.rst), and the top's third
 layout (top-route-3) is built from it. The second is d25c5e7, which keeps
 the scan list's count flags as registers (a retiming, proved equal by
 k-induction), with top-signoff-2's worst setup path as its reason; the top's
-fourth layout (top-route-4) is built from it. The slice's RTL is the same in
-all of them.
+fourth layout (top-route-4) is built from it. The third is ee771f0, which
+takes the first beat after a core reset in the first cycle and stores no
+trapezoid that covers nothing, with two failing bench tests as its reason
+(reset_and_empty.rst). The slice's RTL is the same in all of them.
 
 One row per flow run that decided something. Slack is setup at SS with the
 5% derate and 30 ps uncertainty, in ps; hold is the worst hold slack over SS
