@@ -99,3 +99,18 @@ survivors:
   No port can see it. The limits run still gained a covers-nothing bad
   layer in the second pair, which a stuck write of pair 1's mask after its
   tile end does fail (tried on a hand-made copy of the RTL).
+
+The same checks on ee771f0 itself (``signoff run signoff/bbe.toml --only
+lock,design,bench,coverage,mutants -j 2``, fn-top2):
+
+::
+
+    PASS  bench        16 of 16 items passed, 265 s
+    PASS  coverage     3 of 3 items passed, 277 s
+    PASS  mutants      2 of 2 items passed, 963 s
+            note: survivor 15 (all): rtl/bbe_slice_max3.sv:16: ... third[0] stuck at 1 in 'first >= third' ...
+            note: survivor 98 (control): rtl/bbe_loader.sv:153: bit 1 of 'pair_empty_layers[load_pair] <= empty_layers' stuck at 1 ...
+
+Mutants 29 of 30 and 19 of 20 in control (bars 26 and 14), coverage 100% of
+1,128 lines and 99.75% of 406 branches. The edge generator's gate mutant is
+caught again.
