@@ -5,6 +5,8 @@ bbe,bench_deep1_cycles,8
 bbe,bench_deep2_cycles,8
 bbe,bench_deep3_cycles,8
 bbe,bench_deep4_cycles,8
+bbe,bench_emptyA_rows,8
+bbe,bench_emptyB_rows,8
 bbe,bench_group_cycles,8
 bbe,bench_mixed_cycles,8
 bbe,bench_odd13_cycles,8
@@ -31,6 +33,8 @@ bbe_slice,bench_deep1_cycles,8
 bbe_slice,bench_deep2_cycles,8
 bbe_slice,bench_deep3_cycles,8
 bbe_slice,bench_deep4_cycles,8
+bbe_slice,bench_emptyA_rows,8
+bbe_slice,bench_emptyB_rows,8
 bbe_slice,bench_group_cycles,8
 bbe_slice,bench_mixed_cycles,8
 bbe_slice,bench_odd13_cycles,8
