@@ -68,9 +68,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the slice flow through placement and the top's through its floorplan,
-the floorplan and scan checks of both levels with a bad input, and
-`signoff run --early` on the placed slice and on the top's netlist, and ends
-with a count of passed and failed checks.
+the floorplan and scan checks of both levels with a bad input, the bench's
+first-cycle checks after a reset with a bad input (`make bench-reset-bad`),
+and `signoff run --early` on the placed slice and on the top's netlist, and
+ends with a count of passed and failed checks.
 
 Other targets: `make slice-place`, `slice-cts`, `slice-views`, `top-place`,
 `slice-record`, `top-record` (`make help` lists them). `make top-eco` runs
