@@ -451,6 +451,39 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 router violations
      -
      - release-1.0.1.rst
+   * - signoff-ee771f0 (slice)
+     - ee771f0
+     - bbe_slice
+     - make signoff from a fresh clone (NUM_CORES=14), stopped in the top's placement: the slice's sign-off run failed only its record check, on the two new bench figures
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2
+     - signoff-5c532ac.rst
+   * - signoff-5c532ac (slice)
+     - 5c532ac
+     - bbe_slice
+     - make signoff from a fresh clone (NUM_CORES=14): GDS and the whole sign-off run, SIGNOFF PASS (28 checks with the lock compared)
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2
+     - signoff-5c532ac.rst
+   * - signoff-5c532ac (top)
+     - 5c532ac
+     - bbe
+     - the same run: placed at -152.4 ps, -62.7 ps after the tree, -48.1 ps after global route, routed base -35.4 ps; ended with the session in the ECO stage
+     - -35.4 (base, routed)
+     - -175.5
+     - +3.2 (FF, base)
+     - 0
+     - 0 router violations
+     -
+     - signoff-5c532ac.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

@@ -11,54 +11,56 @@ hardened block `bbe_slice` own eight pixel columns each.
 
 <img src="runs/bbe_route4.png" width="560" alt="bbe routed: eight slices along the north edge, trapezoid SRAMs at the west and output SRAMs at the east of the south band">
 
-The design is not signed off. The RTL of this commit takes the first
-trapezoid beat after a core reset in the first cycle after the reset, and
-stores no trapezoid that covers nothing, so such a trapezoid costs no row time
-(doc/spec.rst, Loader and row tables). No `make signoff` run of this RTL has
-been recorded yet.
+The design is not signed off. The RTL of ee771f0 takes the first trapezoid
+beat after a core reset in the first cycle after the reset, and stores no
+trapezoid that covers nothing, so such a trapezoid costs no row time
+(runs/reset_and_empty.rst). Its first `make signoff`, at 5c532ac, ran from a
+clean checkout with the lock compared and nothing done by hand
+(runs/signoff-5c532ac.rst). It signed off the slice (SIGNOFF PASS, 28
+checks) but did not reach the top's sign-off run: the
+session's time ran out while the top was in its ECO stage, whose routed base
+layout read -35.4 ps setup at SS (after global route 27 endpoints failed,
+led by cov_valid) and +3.2 ps hold at FF, against -25.5 ps and
+-7.8 ps on release 1.0's base layout. The top's closure for this RTL is
+therefore open.
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
-and finished by a second `make signoff` in the same build folder, so it is not
-the single straight run from a clean checkout that sign-off asks for. The
-table below gives the figures of release 1.0's layout, except the rows marked
-with this RTL's bench runs. What stays estimated or weak is listed in
-doc/integration.rst (Open items).
+and finished by a second `make signoff` in the same build folder, so it is
+not the single straight run from a clean checkout that sign-off asks for.
+Its top figures are kept in the last column below for reference only. What
+stays estimated or weak is listed in doc/integration.rst (Open items).
 
 ## Targets and results
 
-| target | specification | measured | run (commit) |
-|---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, release-1.0 (c0f3c9a) |
-| review tiles (DR-1, R2-4 to R2-6) | 8 cycles a row | 8.00 for all thirteen tiles | bench `+test=scan_cost`, release-1.0 (c0f3c9a) |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top +1.0 ps (sign-off); flat across both levels +1.0 ps | release-1.0 (c0f3c9a); own flat timing |
-| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +12.0 ps at FF (sign-off); flat +28.7 ps at SS, +12.0 ps at FF | release-1.0 (c0f3c9a); own flat timing |
-| slice utilization | 58% routed | 59.5% routed | own check, release-1.0 (c0f3c9a) |
-| channels between slices | at most 12 um | 9.65 and 10.22 um | own channel width check, release-1.0 (c0f3c9a) |
-| clock insertion, corner pin to flop | at most 600 ps | 557.7 ps at SS with the 5% derate, across both levels | own clock-tree check, release-1.0 (c0f3c9a) |
-| clock skew | at most 100 ps | 64.5 ps at SS, 55.8 ps at FF across both levels | own clock-tree check, release-1.0 (c0f3c9a) |
-| port registers | within 25 ps of their mean | 16.4 ps at SS, 17.0 ps at FF | own clock-tree check, release-1.0 (c0f3c9a) |
-| SLVT share | at most 32% | slice 18.0%, top 9.2%, engine 14.4% routed | own check, release-1.0 (c0f3c9a) |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.18% on VDD, 1.41% on VSS | release-1.0 (c0f3c9a) |
-| slew, capacitance, fanout | within the Liberty and SDC limits | both levels clean at every corner | release-1.0 (c0f3c9a) |
-| planned size | slice 10,000 cells, top 52,000 | slice 9,537 cells; top 51,207 cells, buffers and ties aside (size check: at most 78,000) | release-1.0 (c0f3c9a) |
-| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 and 68,634 um2 | release-1.0 (c0f3c9a) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, slice 30 of 30 and 18 of 20; the three survivors are shown equivalent at the engine's ports | release-1.0 (c0f3c9a), runs/mutants.rst |
-| coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | release-1.0 (c0f3c9a) |
+The third column is of the RTL of ee771f0, from the runs named; a dash
+means that no run of this RTL has measured it yet.
 
-The own checks named in the table ran in the release run (make own-checks,
-scan-shift and xcheck at c0f3c9a), and each bad case failed as it must on
-the same layout at 76411ed (runs/own_checks.rst). Power on the sustained
-workload's activity is 99.75 mW at TT for the whole engine, the slices'
-3.64 mW each included (release-1.0). Two placement-stage aims of the closure plan were missed and stay noted in
-runs/top_route.rst: the top placed at -31.5 ps against the +25 ps aim, and
-global route at -9.9 ps against no negative slack; detailed routing and the
-ECO stage closed both.
+| target | specification | this RTL | run | release 1.0 layout (earlier RTL) |
+|---|---|---|---|---|
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, slice sign-off in signoff-5c532ac | 8.00 |
+| review tiles (DR-1, R2-4 to R2-6) and the tiles with trapezoids that cover nothing | 8 cycles a row | 8.00 for all fifteen tiles | bench `+test=scan_cost`, the same run | 8.00 for thirteen tiles |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top -35.4 ps on the routed base layout, before the ECO stage | signoff-5c532ac | slice +20.5 ps, top +1.0 ps |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +3.2 ps at FF on the routed base layout | signoff-5c532ac | top +12.0 ps at FF |
+| slice utilization | 58% routed | - | | 59.5% |
+| channels between slices | at most 12 um | - | | 9.65 and 10.22 um |
+| clock insertion, corner pin to flop | at most 600 ps | - | | 557.7 ps at SS |
+| clock skew | at most 100 ps | - | | 64.5 ps at SS, 55.8 ps at FF |
+| port registers | within 25 ps of their mean | top 21.9 ps at SS, 24.2 ps at FF on the routed base layout | signoff-5c532ac, ECO stage | 16.4 ps at SS, 17.0 ps at FF |
+| SLVT share | at most 32% | - | | slice 18.0%, top 9.2%, engine 14.4% |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top - | slice sign-off in signoff-5c532ac | top 1.18% on VDD, 1.41% on VSS |
+| slew, capacitance, fanout | within the Liberty and SDC limits | slice clean at every corner; top 16 slew misses at SS and 3 at FF on the routed base layout | signoff-5c532ac | both levels clean |
+| planned size | slice 10,000 cells, top 52,000 | slice 9,537 cells; top - | signoff-5c532ac | top 51,207 cells |
+| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 um2 and 68,634 um2 (same floorplans) | signoff-5c532ac | the same |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (one survivor shown unobservable), slice 30 of 30 and 18 of 20 | fn-top2 (runs/reset_and_empty.rst); slice sign-off in signoff-5c532ac | top 29 and 20, slice 30 and 18 |
+| coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | the same | the same |
 
-Figures on SRAM paths rest on the SRAMs' typical-only Liberty and are
-estimates. The run records are in [runs/](runs/index.rst); runs/top_clock.rst
-has the top's clock tree, runs/review2.rst the second review's fixes and
-runs/own_checks.rst the project's own checks and the scan shift simulation.
+Power of the slice on the sustained workload is 3.64 mW at TT (signoff-5c532ac);
+the engine's was 99.75 mW on the earlier RTL's layout. Figures on SRAM paths
+rest on the SRAMs' typical-only Liberty and are estimates. The run records
+are in [runs/](runs/index.rst); runs/top_clock.rst has the top's clock tree,
+runs/review2.rst the second review's fixes and runs/own_checks.rst the
+project's own checks and the scan shift simulation.
 
 ## Use
 
