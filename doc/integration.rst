@@ -13,11 +13,11 @@ its fourth layout (top-route-4, RTL of d25c5e7) after the second version of
 the ECO stage (top-eco-5, at 76411ed), from the sign-off groups that ran on
 that variant before the run was stopped (top-signoff-6) and from the own
 checks on its netlist and SPEF (own checks at 76411ed). The slice's come
-from slice-signoff-5. The release run (release-1.0 at c0f3c9a,
-runs/release-1.0.rst) rebuilt both levels from a clean checkout with the
-same figures in every stage, signed both off, and gave the IR drop and
-power below. Figures on SRAM paths rest on the SRAMs' typical-only Liberty
-and are estimates.
+from slice-signoff-5. The release-1.0 run (c0f3c9a, runs/release-1.0.rst),
+which was interrupted and finished by hand, gave the same figures in every
+stage and the IR drop and power below. These are figures of the RTL before
+ee771f0, whose top is not yet laid out to sign-off (Open items). Figures on
+SRAM paths rest on the SRAMs' typical-only Liberty and are estimates.
 
 Pins
 ----
@@ -438,9 +438,12 @@ read and the bypass register, which leaves R0 with the most slack.
 Open items
 ----------
 
-The sign-off configuration's pending list is empty at c0f3c9a: every
-sign-off check that ran on top-eco-5 passed, and the own checks pass. What
-is still open or estimated:
+The design is not signed off. The slice is signed off by the make signoff
+run at 5c532ac, but that run did not reach the top's sign-off run, and the
+top's layout of the RTL of ee771f0 read -35.4 ps setup at SS before its ECO
+stage (runs/signoff-5c532ac.rst). The figures of the hand-off views below
+are of release 1.0's layout and the earlier RTL. What else is open or
+estimated:
 
 - Figures on SRAM paths rest on the SRAMs' typical-only Liberty with a 10%
   derate, and are estimates. This includes the trapezoid SRAMs' write data
