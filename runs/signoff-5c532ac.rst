@@ -102,6 +102,11 @@ After global route the worst endpoint is cov_valid, which is gated with the
 synchronized core reset: -50.7 ps from u_core_reset_sync through the reset's
 buffer tree. The reset gating of trap_ready and cov_valid is unchanged.
 
+bbe_route5.png shows the routed base layout, drawn by flow/bbe/image.tcl
+and layout_png.py from a copy of its database (the make top-record steps).
+The floorplan and macro places are those of the fourth layout
+(bbe_route4.png).
+
 What did not run
 ----------------
 
