@@ -2,9 +2,10 @@ make signoff at 5c532ac
 =======================
 
 The first `make signoff` of the RTL of ee771f0 (reset_and_empty.rst). It
-did not reach a verdict on the top: it was still in the top's
-ECO stage when the session's time ran out, and it died with the session.
-The design is therefore not signed off.
+signed off the slice but gave no verdict on the top. At 04:30 UTC, when the
+session had to land its work, the top was still in the first round of its
+ECO stage, and the run was left to end with the session. The design is
+therefore not signed off.
 
 The run
 -------
@@ -45,8 +46,9 @@ top placement                                   01:17:35    1:00
 top clock tree                                  01:53:35    1:15
 top global route                                02:40:32    1:32
 top detailed route, 0 violations                03:42:20    2:10
-top base variant finished (beside the ECO)      03:5x       (by hand)
-top ECO stage                                   not ended   3:12
+top base variant finished (beside the ECO)      about 04:00 (by hand)
+top ECO stage, round 1 edits                    03:52:25    
+top ECO stage, round 1 routing                  not ended   3:12 (2 rounds)
 =============================================== ==========  ================
 
 The right column is release-1.0's time from its start for the same step.
@@ -101,6 +103,20 @@ and placement work on, and this path and the reset broadcast moved with it.
 After global route the worst endpoint is cov_valid, which is gated with the
 synchronized core reset: -50.7 ps from u_core_reset_sync through the reset's
 buffer tree. The reset gating of trap_ready and cov_valid is unchanged.
+
+The ECO stage's base lines and its first round's edits:
+
+::
+
+    ECO base   ss    setup WNS   -35.4 TNS   -175.5  hold WNS   23.4 TNS     0.0 ps  0 hold endpoints under 12 ps  16 slew violations, worst 517 ps  0 capacitance violations  port registers within 21.9 ps  133 s
+    ECO base   ff    setup WNS   160.4 TNS      0.0  hold WNS    3.2 TNS     0.0 ps  84 hold endpoints under 12 ps  3 slew violations, worst 490 ps  0 capacitance violations  port registers within 24.2 ps  79 s
+    ECO edited, changed nets without parasitics: setup WNS -24.4 TNS -28.3  hold WNS 12.0 ps  0 slew violations
+    ECO: 82 cells added, 4 removed, 86 swapped, 31 resized, 12 moved, 249 nets to route again (4 clock nets), 11 s
+
+The round's routing took 30 minutes and then routed again one net whose pin
+had no access point. In release-1.0 the first round went from -25.5 ps to
++0.2 ps and the second to +1.0 ps. Here the first round's edits leave an
+estimated -24.4 ps before routing.
 
 bbe_route5.png shows the routed base layout, drawn by flow/bbe/image.tcl
 and layout_png.py from a copy of its database (the make top-record steps).
