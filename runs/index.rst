@@ -476,7 +476,7 @@ the standard-cell area over the core (utilization), macros aside.
    * - signoff-5c532ac (top)
      - 5c532ac
      - bbe
-     - the same run: placed at -152.4 ps, -62.7 ps after the tree, -48.1 ps after global route, routed base -35.4 ps; ended with the session in the ECO stage
+     - the same run: placed at -152.4 ps, -62.7 ps after the tree, -48.1 ps after global route, routed base -35.4 ps; stopped by make signoff-stop in the ECO stage's first round after 4 h 19 min
      - -35.4 (base, routed)
      - -175.5
      - +3.2 (FF, base)

@@ -2,10 +2,9 @@ make signoff at 5c532ac
 =======================
 
 The first `make signoff` of the RTL of ee771f0 (reset_and_empty.rst). It
-signed off the slice but gave no verdict on the top. At 04:30 UTC, when the
-session had to land its work, the top was still in the first round of its
-ECO stage, and the run was left to end with the session. The design is
-therefore not signed off.
+signed off the slice but gave no verdict on the top. It was stopped by
+`make signoff-stop` at 04:30:49 UTC, for lack of time, in the first round of
+the top's ECO stage. The design is therefore not signed off.
 
 The run
 -------
@@ -13,7 +12,7 @@ The run
 ``make signoff NUM_CORES=14`` ran from a fresh clone of the repository at
 5c532ac, beside the locked limits, with an empty build folder, under
 ``env -i`` with PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE only and an empty
-HOME, on the machine's 15 cores and 47 GB. Nothing was done by hand. It
+HOME, on the machine's 15 cores and 47 GB. Nothing was done by hand before the stop. It
 started at 00:11:30 UTC. A `make ci` in another clone ran beside it at
 nice 19 from 03:15.
 
@@ -48,7 +47,7 @@ top global route                                02:40:32    1:32
 top detailed route, 0 violations                03:42:20    2:10
 top base variant finished (beside the ECO)      about 04:00 (by hand)
 top ECO stage, round 1 edits                    03:52:25    
-top ECO stage, round 1 routing                  not ended   3:12 (2 rounds)
+top ECO stage, round 1 routing                  stopped     3:12 (2 rounds)
 =============================================== ==========  ================
 
 The right column is release-1.0's time from its start for the same step.

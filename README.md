@@ -17,12 +17,11 @@ trapezoid that covers nothing, so such a trapezoid costs no row time
 (runs/reset_and_empty.rst). Its first `make signoff`, at 5c532ac, ran from a
 clean checkout with the lock compared and nothing done by hand
 (runs/signoff-5c532ac.rst). It signed off the slice (SIGNOFF PASS, 28
-checks) but did not reach the top's sign-off run: the session had to land
-its work while the top was in the first round of its ECO stage, whose routed
-base layout read -35.4 ps setup at SS (after global route 27 endpoints
-failed, led by cov_valid) and +3.2 ps hold at FF, against -25.5 ps and -7.8
-ps on release 1.0's base layout. The top's closure for this RTL is therefore
-open.
+checks) but did not reach the top's sign-off run. It was stopped for lack of
+time in the first round of the top's ECO stage, whose routed base layout
+read -35.4 ps setup at SS (after global route 27 endpoints failed, led by
+cov_valid) and +3.2 ps hold at FF, against -25.5 ps and -7.8 ps on release
+1.0's base layout. The top's closure for this RTL is therefore open.
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
@@ -99,8 +98,8 @@ every process under it by that id. NUM_CORES sets the threads of every step
 (4 unless given). The run at 5c532ac (runs/signoff-5c532ac.rst) used
 `make signoff NUM_CORES=14` on 15 cores and 47 GB: 41 minutes to the slice's
 sign-off and the top's synthesis, 3 h 31 min to the top's routed database,
-with detailed routing at about 31 GB, and it had not ended the ECO stage
-after 4 h 18 min. The flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
+with detailed routing at about 31 GB, and it was stopped in the ECO stage
+after 4 h 19 min. The flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
 project's floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
 ## Tools
