@@ -45,7 +45,7 @@ top placement                                   01:17:35    1:00
 top clock tree                                  01:53:35    1:15
 top global route                                02:40:32    1:32
 top detailed route, 0 violations                03:42:20    2:10
-top base variant finished (beside the ECO)      about 04:00 (by hand)
+top base variant finished (beside the ECO)      03:55:20    (by hand)
 top ECO stage, round 1 edits                    03:52:25    
 top ECO stage, round 1 routing                  stopped     3:12 (2 rounds)
 =============================================== ==========  ================
