@@ -35,8 +35,7 @@ slice          rasterizer, register file, boolean, bias      bbe_slice
 ============== ============================================= =====================
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
-``bbe_sram_256x128``, ``bbe_sram_256x64``, ``bbe_clock_gate``, ``bbe_sync`` and
-``bbe_reset_sync``.
+``bbe_sram_256x128``, ``bbe_sram_256x64``, ``bbe_clock_gate`` and ``bbe_sync``.
 
 Sizing parameter
 ----------------
@@ -473,11 +472,6 @@ clk_cfg   10 ns         10 ns          configuration block
 The clocks are asynchronous. Each reset pin passes a two-flop synchronizer in
 its own domain, and every other flip-flop uses the synchronized reset
 synchronously, because the kit's scan flip-flops have no asynchronous reset.
-The synchronizer's last stage has a second copy, loaded from the same first
-stage at the same edge and so equal to it in every cycle, which alone gates the
-port outputs (trap_ready, cov_valid, cfg_ack and cfg_rdata). Their paths then
-start at a register of their own instead of at the end of the reset's buffer
-tree, which reaches every register of the domain.
 The slices get the synchronized core reset through the repeater and register
 it again at their pin, so they follow the top's own logic by two cycles. No
 ``bc_`` field is issued in those cycles, because the feeder needs several cycles

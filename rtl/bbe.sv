@@ -27,25 +27,19 @@ module bbe (
 );
 
   // RESET SYNCHRONIZERS
-  // Each synchronizer gives the reset of its domain and a copy of it that
-  // only gates that domain's port outputs.
   logic core_rst_n;
-  logic core_port_rst_n;
   logic cfg_rst_n;
-  logic cfg_port_rst_n;
 
-  bbe_reset_sync u_core_reset_sync (
+  bbe_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk      (clk_core),
     .async_in (rst_core_n),
-    .sync_out (core_rst_n),
-    .port_out (core_port_rst_n)
+    .sync_out (core_rst_n)
   );
 
-  bbe_reset_sync u_cfg_reset_sync (
+  bbe_sync #(.WIDTH(1)) u_cfg_reset_sync (
     .clk      (clk_cfg),
     .async_in (rst_cfg_n),
-    .sync_out (cfg_rst_n),
-    .port_out (cfg_port_rst_n)
+    .sync_out (cfg_rst_n)
   );
 
   // FEEDER
@@ -69,7 +63,6 @@ module bbe (
   bbe_feeder u_feeder (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .port_rst_n       (core_port_rst_n),
     .test_enable      (scan_en),
     .trap_valid       (trap_valid),
     .trap_ready       (trap_ready),
@@ -273,7 +266,6 @@ module bbe (
   bbe_out_buffer u_out_buffer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .port_rst_n   (core_port_rst_n),
     .scan_en      (scan_en),
     .row_capture  (row_capture),
     .row_bits     (row_bits),
@@ -289,7 +281,6 @@ module bbe (
   bbe_config u_config (
     .clk            (clk_cfg),
     .rst_n          (cfg_rst_n),
-    .port_rst_n     (cfg_port_rst_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

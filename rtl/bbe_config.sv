@@ -2,7 +2,6 @@
 module bbe_config (
   input  logic         clk,
   input  logic         rst_n,            // synchronized configuration reset
-  input  logic         port_rst_n,       // copy of rst_n that gates cfg_ack and cfg_rdata
 
   input  logic         cfg_req,
   input  logic         cfg_write,
@@ -46,10 +45,9 @@ module bbe_config (
     end
   end
 
-  // The synchronized reset's port copy masks the port in the cycle before its
-  // registers clear.
-  assign cfg_ack = ack_q & port_rst_n;
-  assign cfg_rdata = rdata_q & {32{port_rst_n}};
+  // The synchronized reset masks the port in the cycle before its registers clear.
+  assign cfg_ack = ack_q & rst_n;
+  assign cfg_rdata = rdata_q & {32{rst_n}};
 
   // STAGING SET
   logic [103:0] stage_program;       // step s in bits 13s + 12 to 13s: {dst, b, a, op}

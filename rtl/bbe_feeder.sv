@@ -2,7 +2,6 @@
 module bbe_feeder (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          port_rst_n,       // copy of rst_n that gates trap_ready
   input  logic          test_enable,
   input  logic          trap_valid,
   output logic          trap_ready,
@@ -78,7 +77,6 @@ module bbe_feeder (
   bbe_loader u_loader (
     .clk               (clk),
     .rst_n             (rst_n),
-    .port_rst_n        (port_rst_n),
     .test_enable       (test_enable),
     .trap_valid        (trap_valid),
     .trap_ready        (trap_ready),

@@ -2,7 +2,6 @@
 module bbe_loader (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,        // copy of rst_n that gates trap_ready
   input  logic         test_enable,
   input  logic         trap_valid,
   output logic         trap_ready,
@@ -192,8 +191,8 @@ module bbe_loader (
       ready <= !next_full[next_target];
   end
 
-  // Gated with the reset's port copy so that no beat is taken during a reset.
-  assign trap_ready = ready && port_rst_n;
+  // Gated with the reset itself so that no beat is taken during a reset.
+  assign trap_ready = ready && rst_n;
 
   // ROW TABLES
   // Entry r holds the first stored index whose top lies below row r. The

@@ -2,7 +2,6 @@
 module bbe_out_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,        // copy of rst_n that gates cov_valid
   input  logic         scan_en,
 
   input  logic         row_capture,
@@ -150,9 +149,9 @@ module bbe_out_buffer (
     end
   end
 
-  // The synchronized reset's port copy masks cov_valid in the cycle before the
-  // register clears, so no beat is offered once the reset has taken effect.
-  assign cov_valid = cov_valid_q & port_rst_n;
+  // The synchronized reset masks cov_valid in the cycle before the register clears,
+  // so no beat is offered once the reset has taken effect.
+  assign cov_valid = cov_valid_q & rst_n;
   assign sending = read_in_flight | high_waiting | cov_valid_q;
 
 endmodule

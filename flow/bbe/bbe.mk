@@ -1,7 +1,7 @@
 # TOP LEVEL
 # Each stage restarts only on the scripts that it runs.
 TOP_FLOW := $(ROOT)/flow/bbe
-top_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,scan_swap.tcl macros.tcl pdn.tcl pins.tcl seam_straps.tcl) \
+top_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,netlist.tcl scan_swap.tcl reset_split.tcl macros.tcl pdn.tcl pins.tcl seam_straps.tcl) \
   $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/pins.tcl
 top_PLACE_INPUTS = $(TOP_FLOW)/scan_stitch.tcl $(ROOT)/flow/lib/scan_stitch.tcl
 top_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,clock.tcl clock_buffers.tcl clock_repair.tcl scan_enable.tcl scan_restitch.tcl) \

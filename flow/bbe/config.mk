@@ -50,7 +50,13 @@ export SLICE_CHANNEL
 export SRAM_BAND
 export BAND_CHANNEL
 
-export PRE_FLOORPLAN_TCL = $(BBE_FLOW)/scan_swap.tcl
+# Before the floorplan: scan flip-flops in place of plain ones, and the port
+# gates' pins kept at the root of the synchronized core reset
+# (flow/bbe/reset_split.tcl).
+export PRE_FLOORPLAN_TCL = $(BBE_FLOW)/netlist.tcl
+export RESET_SPLIT_PORTS = trap_ready cov_valid
+export RESET_SPLIT_BUFFER = BUFx4_ASAP7_75t_R
+export RESET_SPLIT_FANOUT = 64
 export MACRO_PLACEMENT_TCL = $(BBE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.0
