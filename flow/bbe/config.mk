@@ -55,7 +55,7 @@ export BAND_CHANNEL
 # (flow/bbe/reset_split.tcl).
 export PRE_FLOORPLAN_TCL = $(BBE_FLOW)/netlist.tcl
 export RESET_SPLIT_PORTS = trap_ready cov_valid
-export RESET_SPLIT_BUFFER = BUFx4_ASAP7_75t_R
+export RESET_SPLIT_INVERTER = INVx2_ASAP7_75t_R
 export RESET_SPLIT_FANOUT = 64
 export MACRO_PLACEMENT_TCL = $(BBE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5

@@ -4,9 +4,11 @@
 # buffer tree, and the path from the synchronizer through that tree to the
 # port is the top's worst (cov_valid, -50.7 ps at SS after global route in the
 # run at 5c532ac). Here the gates' pins stay on the net at the synchronizer,
-# and every other load of that net moves behind one buffer, under which the
-# repair builds the tree. The buffer is dont_touch so that the buffer removal
-# before timing-driven placement keeps it. The logic is unchanged.
+# and every other load of that net moves behind a pair of inverters, under
+# which the repair builds the tree. A buffer would not do: the buffer removal
+# before timing-driven placement takes buffers out, and one marked dont_touch
+# stops the placement's repair, which cannot buffer in front of its input
+# (RSZ-3006). The logic is unchanged.
 #
 # The ports are RESET_SPLIT_PORTS. For each input of a port's driver the step
 # walks back through buffers (synthesis buffers the reset net) to the net's
@@ -73,7 +75,22 @@ proc reset_split_leaf_count {net} {
   return $count
 }
 
-proc reset_split {ports buffer_master fanout} {
+proc reset_split_inverter {block master name input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      [$inst findITerm [$mterm getName]] connect $input
+    } else {
+      [$inst findITerm [$mterm getName]] connect $output
+    }
+  }
+  return $inst
+}
+
+proc reset_split {ports inverter_master fanout} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set root NULL
@@ -109,22 +126,14 @@ proc reset_split {ports buffer_master fanout} {
   }
 
   set leaves [reset_split_leaf_count $root]
-  set master [$db findMaster $buffer_master]
+  set master [$db findMaster $inverter_master]
   if { $master == "NULL" } {
-    error "reset_split: no master $buffer_master"
+    error "reset_split: no master $inverter_master"
   }
+  set middle [odb::dbNet_create $block "[$root getName]_tree_n"]
   set tree [odb::dbNet_create $block "[$root getName]_tree"]
-  set buffer [odb::dbInst_create $block $master "reset_tree_root"]
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    if { [$mterm getIoType] == "INPUT" } {
-      [$buffer findITerm [$mterm getName]] connect $root
-    } else {
-      [$buffer findITerm [$mterm getName]] connect $tree
-    }
-  }
+  set first [reset_split_inverter $block $master reset_tree_root_n $root $middle]
+  set second [reset_split_inverter $block $master reset_tree_root $middle $tree]
 
   set keep_ids {}
   foreach pin $keep {
@@ -136,15 +145,14 @@ proc reset_split {ports buffer_master fanout} {
   }
   set moved 0
   foreach iterm [reset_split_loads $root] {
-    if { [$iterm getInst] == $buffer || [lsearch -exact $keep_ids [$iterm getId]] >= 0 } {
+    if { [$iterm getInst] == $first || [lsearch -exact $keep_ids [$iterm getId]] >= 0 } {
       continue
     }
     $iterm disconnect
     $iterm connect $tree
     incr moved
   }
-  $buffer setDoNotTouch 1
-  puts "reset_split: [$root getName] ($leaves loads through buffers) keeps [llength $keep] port gate pins and drives the rest through reset_tree_root ($moved loads moved to [$tree getName])"
+  puts "reset_split: [$root getName] ($leaves loads through buffers) keeps [llength $keep] port gate pins and drives the rest through reset_tree_root_n and reset_tree_root ($moved loads moved to [$tree getName])"
 }
 
-reset_split $::env(RESET_SPLIT_PORTS) $::env(RESET_SPLIT_BUFFER) $::env(RESET_SPLIT_FANOUT)
+reset_split $::env(RESET_SPLIT_PORTS) $::env(RESET_SPLIT_INVERTER) $::env(RESET_SPLIT_FANOUT)
