@@ -484,6 +484,28 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 router violations
      -
      - signoff-5c532ac.rst
+   * - signoff-f0fa24b (slice)
+     - f0fa24b
+     - bbe_slice
+     - make signoff from a fresh clone (NUM_CORES=14), straight through: SIGNOFF PASS (28 checks with the lock compared)
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2
+     - signoff-f0fa24b.rst
+   * - signoff-f0fa24b (top)
+     - f0fa24b
+     - bbe
+     - the same run, straight through: reset split, placed -98.5, -11.0 after the tree, -47.0 after global route, routed base -33.0, ECO rounds -13.9, -11.2, -12.1; sign-off run SIGNOFF FAIL on setup alone (4 endpoints of the edge generator), not signed off
+     - -12.1
+     - -16.5
+     - +12.1 (FF)
+     - 0
+     - 0 router violations
+     - 9,292 um2
+     - signoff-f0fa24b.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

@@ -14,14 +14,13 @@ hardened block `bbe_slice` own eight pixel columns each.
 The design is not signed off. The RTL of ee771f0 takes the first trapezoid
 beat after a core reset in the first cycle after the reset, and stores no
 trapezoid that covers nothing, so such a trapezoid costs no row time
-(runs/reset_and_empty.rst). Its first `make signoff`, at 5c532ac, ran from a
-clean checkout with the lock compared and nothing done by hand
-(runs/signoff-5c532ac.rst). It signed off the slice (SIGNOFF PASS, 28
-checks) but did not reach the top's sign-off run. It was stopped for lack of
-time in the first round of the top's ECO stage, whose routed base layout
-read -35.4 ps setup at SS (after global route 27 endpoints failed, led by
-cov_valid) and +3.2 ps hold at FF, against -25.5 ps and -7.8 ps on release
-1.0's base layout. The top's closure for this RTL is therefore open.
+(runs/reset_and_empty.rst). One `make signoff NUM_CORES=14` at f0fa24b ran
+straight through from a clean checkout, with the lock compared on both
+levels and nothing done by hand (runs/signoff-f0fa24b.rst). It gave SIGNOFF
+PASS for the slice (28 checks) and SIGNOFF FAIL for the top: of its 30
+checks that apply 29 passed and one failed: setup, -12.1 ps at SS on four endpoints of
+the edge generator (16.5 ps in all), after the ECO stage's three rounds.
+The own checks passed but the flat timing at SS, which shows the same miss.
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
@@ -32,30 +31,31 @@ stays estimated or weak is listed in doc/integration.rst (Open items).
 
 ## Targets and results
 
-The third column is of the RTL of ee771f0, from the runs named; a dash
-means that no run of this RTL has measured it yet.
+The third column is of the RTL of ee771f0 and is taken from the run at
+f0fa24b (signoff-f0fa24b), from its sign-off runs and own checks, unless
+another run is named.
 
 | target | specification | this RTL | run | release 1.0 layout (earlier RTL) |
 |---|---|---|---|---|
-| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload`, slice sign-off in signoff-5c532ac | 8.00 |
+| sustained row time | at most 8 cycles | 8.00 cycles | bench `+test=workload` in both sign-off runs | 8.00 |
 | review tiles (DR-1, R2-4 to R2-6) and the tiles with trapezoids that cover nothing | 8 cycles a row | 8.00 for all fifteen tiles | bench `+test=scan_cost`, the same run | 8.00 for thirteen tiles |
-| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top -35.4 ps on the routed base layout, before the ECO stage | signoff-5c532ac | slice +20.5 ps, top +1.0 ps |
-| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +3.2 ps at FF on the routed base layout | signoff-5c532ac | top +12.0 ps at FF |
-| slice utilization | 58% routed | - | | 59.5% |
-| channels between slices | at most 12 um | - | | 9.65 and 10.22 um |
-| clock insertion, corner pin to flop | at most 600 ps | - | | 557.7 ps at SS |
-| clock skew | at most 100 ps | - | | 64.5 ps at SS, 55.8 ps at FF |
-| port registers | within 25 ps of their mean | top 21.9 ps at SS, 24.2 ps at FF on the routed base layout | signoff-5c532ac, ECO stage | 16.4 ps at SS, 17.0 ps at FF |
-| SLVT share | at most 32% | - | | slice 18.0%, top 9.2%, engine 14.4% |
-| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top - | slice sign-off in signoff-5c532ac | top 1.18% on VDD, 1.41% on VSS |
-| slew, capacitance, fanout | within the Liberty and SDC limits | slice clean at every corner; top 16 slew misses at SS and 3 at FF on the routed base layout | signoff-5c532ac | both levels clean |
-| planned size | slice 10,000 cells, top 52,000 | slice 9,537 cells; top - | signoff-5c532ac | top 51,207 cells |
-| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 um2 and 68,634 um2 (same floorplans) | signoff-5c532ac | the same |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (one survivor shown unobservable), slice 30 of 30 and 18 of 20 | fn-top2 (runs/reset_and_empty.rst); slice sign-off in signoff-5c532ac | top 29 and 20, slice 30 and 18 |
+| setup at SS, 5% OCV, 30 ps uncertainty | met | slice +20.5 ps; top **-12.1 ps, missed** (4 endpoints) | signoff-f0fa24b | slice +20.5 ps, top +1.0 ps |
+| hold at SS and FF | met | slice +36.3 ps at SS, +13.1 ps at FF; top +26.6 ps at SS, +12.1 ps at FF | signoff-f0fa24b | top +12.0 ps at FF |
+| slice utilization | 58% routed | 59.5% | signoff-f0fa24b | 59.5% |
+| channels between slices | at most 12 um | 9.65 and 10.22 um | signoff-f0fa24b | 9.65 and 10.22 um |
+| clock insertion, corner pin to flop | at most 600 ps | 550.3 ps at SS | signoff-f0fa24b | 557.7 ps at SS |
+| clock skew | at most 100 ps | 71.5 ps at SS, 68.1 ps at FF | signoff-f0fa24b | 64.5 ps at SS, 55.8 ps at FF |
+| port registers | within 25 ps of their mean | 23.7 ps at SS, 24.9 ps at FF | signoff-f0fa24b | 16.4 ps at SS, 17.0 ps at FF |
+| SLVT share | at most 32% | slice 18.0%, top 8.4%, engine 14.1% | signoff-f0fa24b | slice 18.0%, top 9.2%, engine 14.4% |
+| static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.28%; top 1.43% (worst rail) | signoff-f0fa24b | top 1.18% on VDD, 1.41% on VSS |
+| slew, capacitance, fanout | within the Liberty and SDC limits | both levels clean (electrical check) | signoff-f0fa24b | both levels clean |
+| planned size | slice 10,000 cells, top 52,000 | slice 9,537 cells; top 51,379 logic cells (size check) | signoff-f0fa24b | top 51,207 cells |
+| die area | slice at most 2,960 um2, top at most 71,000 um2 | 2,886.8 um2 and 68,634 um2 | signoff-f0fa24b | the same |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20 (one survivor shown unobservable), slice 30 of 30 and 18 of 20 | both sign-off runs of signoff-f0fa24b; fn-top2 (runs/reset_and_empty.rst) | top 29 and 20, slice 30 and 18 |
 | coverage | 90% lines and branches | top 100% lines, 99.75% branches; slice 100% and 100% | the same | the same |
 
-Power of the slice on the sustained workload is 3.64 mW at TT (signoff-5c532ac);
-the engine's was 99.75 mW on the earlier RTL's layout. Figures on SRAM paths
+Power on the sustained workload at TT is 3.64 mW for the slice and 99.31 mW
+for the engine (signoff-f0fa24b); release 1.0's engine drew 99.75 mW. Figures on SRAM paths
 rest on the SRAMs' typical-only Liberty and are estimates. The run records
 are in [runs/](runs/index.rst); runs/top_clock.rst has the top's clock tree,
 runs/review2.rst the second review's fixes and runs/own_checks.rst the
@@ -95,11 +95,10 @@ each other), and `make release` runs the same with the sign-off command's
 release bars (`signoff run --release`) on both levels. Either writes its
 process id to build/signoff.pid, and `make signoff-stop` ends that run and
 every process under it by that id. NUM_CORES sets the threads of every step
-(4 unless given). The run at 5c532ac (runs/signoff-5c532ac.rst) used
-`make signoff NUM_CORES=14` on 15 cores and 47 GB: 41 minutes to the slice's
-sign-off and the top's synthesis, 3 h 31 min to the top's routed database,
-with detailed routing at about 31 GB, and it was stopped in the ECO stage
-after 4 h 19 min. The flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
+(4 unless given). The run at f0fa24b (runs/signoff-f0fa24b.rst) used
+`make signoff NUM_CORES=14` on 15 cores and 47 GB: 23 minutes to the slice's
+sign-off and the top's synthesis, 1 h 51 min to the top's routed database
+and 3 h 51 min in all. The flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
 project's floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
 ## Tools
