@@ -127,3 +127,7 @@ export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(SLICE_GDS)),,|bbe_slice)
 # registers 24.8 ps late at SS and 27.0 ps late at FF.
 export ECO_CLOCK_TCL = $(BBE_FLOW)/eco_clock.tcl
 export ECO_PORT_WINDOW = 20
+# Setup endpoints that sizing leaves failing get a delay buffer ahead of
+# their capture group's clock driver where every path launched from the
+# group keeps this much setup slack (ps, flow/bbe/eco_clock.tcl).
+export ECO_SKEW_MARGIN = 10

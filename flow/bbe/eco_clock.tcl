@@ -191,3 +191,123 @@ proc eco_clock_edit { files } {
   }
   return [list $removed $added]
 }
+
+# SETUP BY CLOCK SKEW (edit session, after the setup repair)
+# A setup endpoint that sizing leaves failing gets a delay buffer ahead of
+# the driver of its capture group (a clock gate or a buffer whose loads are
+# all register clock pins), so the group's clock comes later. The buffer
+# stays only if, with every loaded corner timed again, the endpoint gains,
+# every path launched from the group keeps ECO_SKEW_MARGIN ps of setup
+# slack, every data and enable pin of the group keeps its hold slack at 0 or
+# above (the hold repair that follows brings it to its margin), and the
+# group's latest clock stays within the latest top flop's, so neither the
+# insertion delay nor the skew grows. The edge generator's add and clamp
+# cross from one spine's registers to the next, whose clock arrived about
+# 90 ps earlier with the derates in the routed top. Groups with port
+# registers are left to the window edits above. Returns the number of
+# buffers put in.
+proc eco_group_pins { inst } {
+  set out [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]
+  set net [[$inst findITerm $out] getNet]
+  set clocks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      return {}
+    }
+    lappend clocks $pin
+  }
+  return $clocks
+}
+
+proc eco_pin_slack { pins kind } {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_skew_edit {} {
+  set block [ord::get_db_block]
+  set margin [expr { [info exists ::env(ECO_SKEW_MARGIN)] ? $::env(ECO_SKEW_MARGIN) : 10 }]
+  lassign [eco_port_clock_pins] top ports
+  set port_cells [lmap pin $ports { get_full_name [get_cells -of_objects $pin] }]
+  set latest [tcl::mathfunc::max {*}[lmap pin $top { get_property $pin arrival_max_rise }]]
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    if { [llength $clock] != 1 } {
+      continue
+    }
+    set inst [eco_clock_driver $clock]
+    if { ![dict exists $drivers [$inst getName]] } {
+      dict set drivers [$inst getName] $endpoint
+    }
+  }
+  set added 0
+  dict for { name endpoint } $drivers {
+    set inst [$block findInst $name]
+    set clocks [eco_group_pins $inst]
+    if { [llength $clocks] == 0 } {
+      puts "ECO: capture group $name drives more than register clock pins, left as it is"
+      continue
+    }
+    set cells [lmap pin $clocks { get_cells -of_objects $pin }]
+    if { [llength [lmap cell $cells { expr { [get_full_name $cell] in $port_cells ? 1 : [continue] } }]] > 0 } {
+      puts "ECO: capture group $name holds port registers, left as it is"
+      continue
+    }
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    set inputs [get_pins -of_objects $cells -filter "direction == input && name != CLK"]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set inputs [concat $inputs [get_pins [list $name/ENA $name/SE]]]
+    }
+    set before [get_property $endpoint slack_max]
+
+    # The buffer goes in, and the group is timed again.
+    set clock_input [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
+    lassign [$clock_input getAvgXY] found x y
+    set index 0
+    while { [$block findInst clock_skew_$index] ne "NULL" } {
+      incr index
+    }
+    set buffer_name clock_skew_$index
+    set buffer [odb::dbInst_create $block $::clock_delay_master $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [$clock_input getNet]
+    set net [odb::dbNet_create $block ${buffer_name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    $clock_input disconnect
+    $clock_input connect $net
+    [$buffer findITerm Y] connect $net
+
+    set after [get_property $endpoint slack_max]
+    set launch [eco_pin_slack $outputs max]
+    set hold [eco_pin_slack $inputs min]
+    set group_latest [tcl::mathfunc::max {*}[lmap pin $clocks { get_property $pin arrival_max_rise }]]
+    set line "endpoint [get_full_name $endpoint] [format %.1f $before] to [format %.1f $after] ps,\
+      launch [format %.1f $launch] ps, hold [format %.1f $hold] ps, latest clock [format %.1f $group_latest]\
+      of [format %.1f $latest] ps"
+    if { $after > $before && $launch >= $margin && $hold >= 0 && $group_latest <= $latest } {
+      incr added
+      puts "ECO: capture group $name delayed by $buffer_name, $line"
+    } else {
+      $clock_input disconnect
+      $clock_input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      puts "ECO: capture group $name not delayed, $line"
+    }
+  }
+  return $added
+}

@@ -230,6 +230,17 @@ lassign [count_changes] added swapped resized
 puts "ECO: setup repair, $added cells added, $swapped swapped and $resized resized so far,\
   [expr { [clock seconds] - $step }] s"
 
+# A level's own clock edits for setup (eco_skew_edit of ECO_CLOCK_TCL) take
+# what sizing left. The hold repair below then times the new clocks.
+if { [sta::worst_slack -max] < 0 && [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
+  source $::env(ECO_CLOCK_TCL)
+  if { [llength [info procs eco_skew_edit]] == 1 } {
+    set skewed [eco_skew_edit]
+    incr clock_edits $skewed
+    puts "ECO: setup by clock skew, $skewed delay buffers put in"
+  }
+}
+
 # HOLD
 set step [clock seconds]
 if { $::env(ECO_HOLD_UNDER) > 0 || $clock_edits > 0 } {
