@@ -16,7 +16,7 @@ checks on its netlist and SPEF (own checks at 76411ed). The slice's come
 from slice-signoff-5. The release-1.0 run (c0f3c9a, runs/release-1.0.rst),
 which was interrupted and finished by hand, gave the same figures in every
 stage and the IR drop and power below. These are figures of the RTL before
-ee771f0, whose top is not yet laid out to sign-off (Open items). Figures on
+ee771f0, whose top has not yet signed off (Open items). Figures on
 SRAM paths rest on the SRAMs' typical-only Liberty and are estimates.
 
 Pins
@@ -438,10 +438,10 @@ read and the bypass register, which leaves R0 with the most slack.
 Open items
 ----------
 
-The design is not signed off. The slice is signed off by the make signoff
-run at 5c532ac, but that run did not reach the top's sign-off run, and the
-top's layout of the RTL of ee771f0 read -35.4 ps setup at SS before its ECO
-stage (runs/signoff-5c532ac.rst). The figures of the hand-off views below
+The design is not signed off. In the make signoff run at f0fa24b, on the
+RTL of ee771f0, the slice signed off, and the top failed one check, setup
+at SS, by 12.1 ps on four edge generator endpoints after its ECO stage
+(runs/signoff-f0fa24b.rst, signoff/pending). The figures of the hand-off views below
 are of release 1.0's layout and the earlier RTL. What else is open or
 estimated:
 
@@ -468,9 +468,4 @@ estimated:
   case on ee771f0 measured a row that needs one cycle taking four. The
   interface states only lower bounds for a row, so no port rule is broken,
   but the specification's figure is not confirmed.
-- A configuration reset of one cycle that begins at the edge which accepts
-  a commit can leave the core's acknowledge of that commit to rise after the
-  reset, and a commit started in the first cycle after the reset is then
-  acknowledged by it. Read from the RTL, not simulated: the core still sees
-  the new request rise and applies the new set, but COMMIT_PENDING may fall
-  before it does.
+

@@ -342,7 +342,10 @@ Configuration reset (rst_cfg_n) alone:
 - COMMIT_PENDING is 1 while the acknowledge of a request from before the
   reset is up. That acknowledge can rise after a short reset has ended, and
   it has fallen by the third cycle after the first cycle of the reset. A new
-  commit waits until it has fallen.
+  commit waits until it has fallen. A commit made before it has come back,
+  in the first cycle after a one-cycle reset, is sent at once and can
+  complete on it, so COMMIT_PENDING can read 0 two cycles after that commit.
+  clk_core has applied the commit by then.
 - clk_core keeps its working and waiting copies and goes on.
 
 After scan shift both reset pins must be held low together for at least five
@@ -377,11 +380,11 @@ Throughput
 A row slot lasts at least ``max(P, R, S)`` cycles, where ``P`` is the sum over
 layers of ``ceil(n / 2)`` for ``n`` spans of a layer in the row, ``R`` is
 ``ceil(T / 2)`` for the row's ``T`` trapezoids as counted under Configuration
-timing, and ``S`` is the step count. Longer slots are free. A trapezoid that
-covers nothing, or has a layer code of 4 to 7, adds no span and no read, so it
-counts in neither ``P`` nor ``R``, although it counts toward the 512. A row of
-four layers with four spans each and an eight-step program takes 8 cycles in
-steady state.
+timing, and ``S`` is the step count. Other slots can be longer. A trapezoid
+that covers nothing, or has a layer code of 4 to 7, adds no span and no read,
+so it counts in neither ``P`` nor ``R``, although it counts toward the 512. A
+row of four layers with up to four spans each and at most eight steps takes at
+most 8 cycles in steady state.
 
 Tiles sent back to back are also limited by loading. The beats of a tile are
 taken one a cycle into the pair that the tile before last frees (see Tiles and

@@ -18,9 +18,10 @@ trapezoid that covers nothing, so such a trapezoid costs no row time
 straight through from a clean checkout, with the lock compared on both
 levels and nothing done by hand (runs/signoff-f0fa24b.rst). It gave SIGNOFF
 PASS for the slice (28 checks) and SIGNOFF FAIL for the top: of its 30
-checks that apply 29 passed and one failed: setup, -12.1 ps at SS on four endpoints of
-the edge generator (16.5 ps in all), after the ECO stage's three rounds.
+checks that apply 29 passed and one failed: setup, -12.1 ps at SS on four
+endpoints of the edge generator (16.5 ps in all), after the ECO stage's three rounds.
 The own checks passed but the flat timing at SS, which shows the same miss.
+Both misses stand in signoff/pending.
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
