@@ -438,13 +438,16 @@ read and the bypass register, which leaves R0 with the most slack.
 Open items
 ----------
 
-The design is not signed off. In the make signoff run at f0fa24b, on the
+The design is not signed off. In the make signoff run at 409689d, on the
 RTL of ee771f0, the slice signed off, and the top failed one check, setup
-at SS, by 12.1 ps on four edge generator endpoints after its ECO stage
-(runs/signoff-f0fa24b.rst, signoff/pending). The figures of the hand-off views below
+at SS, by 14.0 ps on two edge generator endpoints after its ECO stage
+(runs/signoff-409689d.rst, signoff/pending). The figures of the hand-off views below
 are of release 1.0's layout and the earlier RTL. What else is open or
 estimated:
 
+- The top's ECO stage keeps its last round without router violations, not
+  its best. In the run at 409689d round 2 read -11.5 ps at SS and round 3,
+  which sign-off judged, -14.0 ps.
 - Figures on SRAM paths rest on the SRAMs' typical-only Liberty with a 10%
   derate, and are estimates. This includes the trapezoid SRAMs' write data
   from the loader's beat registers, whose hold at FF is held at the ECO

@@ -506,6 +506,28 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 router violations
      - 9,292 um2
      - signoff-f0fa24b.rst
+   * - signoff-409689d (slice)
+     - 409689d
+     - bbe_slice
+     - make signoff from a fresh clone (NUM_CORES=14), straight through: SIGNOFF PASS (28 checks with the lock compared), the same figures as at f0fa24b
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2
+     - signoff-409689d.rst
+   * - signoff-409689d (top)
+     - 409689d
+     - bbe
+     - the same run, straight through: up to the routed base the same as at f0fa24b (-33.0); ECO rounds with capture clock delay -14.2, -11.5, -14.0; sign-off run SIGNOFF FAIL on setup alone (2 endpoints of the edge generator), not signed off
+     - -14.0
+     - -14.9
+     - +12.1 (FF)
+     - 0
+     - 0 router violations
+     - 9,292 um2
+     - signoff-409689d.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

@@ -66,17 +66,19 @@ top-synth: $(SLICE_VIEW_FILES)
 # RUN RECORD
 # Report excerpts and the layout picture of one stage of the top go to runs/,
 # for example make top-record TOP_RECORD_STAGE=6_final TOP_RECORD_NAME=route.
+# The stage is read from the base results folder, so ../signoff/6_final
+# records the variant that sign-off judged.
 TOP_RECORD_STAGE ?= 3_place
 TOP_RECORD_NAME ?= place
 
 .PHONY: top-record
 top-record:
-	RECORD_ODB=$(top_RESULTS)/$(TOP_RECORD_STAGE).odb RECORD_SDC=$(top_RESULTS)/$(TOP_RECORD_STAGE).sdc \
+	RECORD_ODB=$(top_RESULTS)/$(TOP_RECORD_STAGE).odb RECORD_STAGE=$(TOP_RECORD_STAGE) \
 	  RECORD_PREFIX=$(ROOT)/runs/bbe_$(TOP_RECORD_NAME) \
-	  $(top_RUN) run RUN_SCRIPT=$(ROOT)/flow/bbe/record.tcl RUN_LOG_NAME_STEM=record_$(TOP_RECORD_STAGE)
-	RECORD_ODB=$(top_RESULTS)/$(TOP_RECORD_STAGE).odb RECORD_BOXES=$(top_WORK)/$(TOP_RECORD_STAGE)_boxes.txt \
+	  $(top_RUN) run RUN_SCRIPT=$(ROOT)/flow/bbe/record.tcl RUN_LOG_NAME_STEM=record_$(TOP_RECORD_NAME)
+	RECORD_ODB=$(top_RESULTS)/$(TOP_RECORD_STAGE).odb RECORD_BOXES=$(top_WORK)/$(TOP_RECORD_NAME)_boxes.txt \
 	  $(OPENROAD) -exit $(ROOT)/flow/bbe/image.tcl
-	python3 $(ROOT)/flow/bbe/layout_png.py $(top_WORK)/$(TOP_RECORD_STAGE)_boxes.txt \
+	python3 $(ROOT)/flow/bbe/layout_png.py $(top_WORK)/$(TOP_RECORD_NAME)_boxes.txt \
 	  $(ROOT)/runs/bbe_$(TOP_RECORD_NAME).png 1600
 
 # The static IR drop of both rails from the top's last sign-off run, the

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB)/report.tcl
-load_design [file tail $::env(RECORD_ODB)] [file tail $::env(RECORD_SDC)]
+# The stage is named from the results folder, so that another variant's
+# database (../signoff/6_final) is read with its own SPEF.
+load_design $::env(RECORD_STAGE).odb $::env(RECORD_STAGE).sdc
 
 # Placed databases have ideal clocks. From the tree on, clocks are propagated
 # and the SDC is read again, since its port budgets follow the tree.
