@@ -445,9 +445,6 @@ at SS, by 14.0 ps on two edge generator endpoints after its ECO stage
 are of release 1.0's layout and the earlier RTL. What else is open or
 estimated:
 
-- The top's ECO stage keeps its last round without router violations, not
-  its best. In the run at 409689d round 2 read -11.5 ps at SS and round 3,
-  which sign-off judged, -14.0 ps.
 - Figures on SRAM paths rest on the SRAMs' typical-only Liberty with a 10%
   derate, and are estimates. This includes the trapezoid SRAMs' write data
   from the loader's beat registers, whose hold at FF is held at the ECO

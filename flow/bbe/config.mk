@@ -129,5 +129,10 @@ export ECO_CLOCK_TCL = $(BBE_FLOW)/eco_clock.tcl
 export ECO_PORT_WINDOW = 20
 # Setup endpoints that sizing leaves failing get a delay buffer ahead of
 # their capture group's clock driver where every path launched from the
-# group keeps this much setup slack (ps, flow/bbe/eco_clock.tcl).
+# group keeps this much setup slack (ps, flow/bbe/eco_clock.tcl). Where the
+# group has no room, the register alone gets up to ECO_SKEW_BUFFERS delay
+# buffers, until its endpoint has the same slack, and its clock may come up
+# to ECO_SKEW_LATE ps after the latest top flop's.
 export ECO_SKEW_MARGIN = 10
+export ECO_SKEW_BUFFERS = 3
+export ECO_SKEW_LATE = 15

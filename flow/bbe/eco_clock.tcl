@@ -204,7 +204,18 @@ proc eco_clock_edit { files } {
 # insertion delay nor the skew grows. The edge generator's add and clamp
 # cross from one spine's registers to the next, whose clock arrived about
 # 90 ps earlier with the derates in the routed top. Groups with port
-# registers are left to the window edits above. Returns the number of
+# registers are left to the window edits above.
+#
+# A group whose own launched paths leave no room (the edge generator's
+# gate copies hold base and edges registers of one edge together) leaves
+# the failing register alone to be delayed: up to ECO_SKEW_BUFFERS delay
+# buffers go ahead of its clock pin, one at a time, each on the same terms
+# for that register, until the endpoint has ECO_SKEW_MARGIN ps of slack.
+# The margin covers the wire of the new clock nets, which has no parasitics
+# until the corner sessions extract it. A register alone may come up to
+# ECO_SKEW_LATE ps after the latest top flop. On the fifth layout's routed
+# top (latest flop 550 ps, earliest 479 ps at SS) that keeps insertion and
+# skew inside the specification's 600 and 100 ps. Returns the number of
 # buffers put in.
 proc eco_group_pins { inst } {
   set out [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]
@@ -234,79 +245,140 @@ proc eco_pin_slack { pins kind } {
   return $worst
 }
 
+proc eco_skew_name {} {
+  set block [ord::get_db_block]
+  set index 0
+  while { [$block findInst clock_skew_$index] ne "NULL" } {
+    incr index
+  }
+  return clock_skew_$index
+}
+
+# A delay buffer ahead of a clock input iterm, at that pin; returns the
+# buffer, its output net and the net it was fed from
+proc eco_skew_insert { clock_input } {
+  set block [ord::get_db_block]
+  lassign [$clock_input getAvgXY] found x y
+  set name [eco_skew_name]
+  set buffer [odb::dbInst_create $block $::clock_delay_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set feed [$clock_input getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  $clock_input disconnect
+  $clock_input connect $net
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net $feed]
+}
+
+proc eco_skew_remove { clock_input buffer net feed } {
+  $clock_input disconnect
+  $clock_input connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# The figures that decide whether a delay stays, for the clock pins CLOCKS
+# of one group or register
+proc eco_skew_figures { endpoint clocks name } {
+  set cells [lmap pin $clocks { get_cells -of_objects $pin }]
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  set inputs [get_pins -of_objects $cells -filter "direction == input && name != CLK"]
+  if { $name ne "" } {
+    set inputs [concat $inputs [get_pins [list $name/ENA $name/SE]]]
+  }
+  return [list [get_property $endpoint slack_max] [eco_pin_slack $outputs max] [eco_pin_slack $inputs min] \
+    [tcl::mathfunc::max {*}[lmap pin $clocks { get_property $pin arrival_max_rise }]]]
+}
+
+proc eco_skew_group { name endpoint margin latest } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set clocks [eco_group_pins $inst]
+  if { [llength $clocks] == 0 } {
+    puts "ECO: capture group $name drives more than register clock pins, left as it is"
+    return 0
+  }
+  set gate [expr { [string match ICG* [[$inst getMaster] getName]] ? $name : "" }]
+  set before [get_property $endpoint slack_max]
+  set clock_input [$inst findITerm [expr { $gate ne "" ? "CLK" : "A" }]]
+  lassign [eco_skew_insert $clock_input] buffer net feed
+  lassign [eco_skew_figures $endpoint $clocks $gate] after launch hold group_latest
+  set line "endpoint [get_full_name $endpoint] [format %.1f $before] to [format %.1f $after] ps,\
+    launch [format %.1f $launch] ps, hold [format %.1f $hold] ps, latest clock [format %.1f $group_latest]\
+    of [format %.1f $latest] ps"
+  if { $after > $before && $launch >= $margin && $hold >= 0 && $group_latest <= $latest } {
+    puts "ECO: capture group $name delayed by [$buffer getName], $line"
+    return 1
+  }
+  eco_skew_remove $clock_input $buffer $net $feed
+  puts "ECO: capture group $name not delayed, $line"
+  return 0
+}
+
+proc eco_skew_register { endpoint margin latest limit } {
+  set cell [get_cells -of_objects $endpoint]
+  set clock [get_pins -of_objects $cell -filter "name == CLK"]
+  set clock_input [sta::sta_to_db_pin $clock]
+  set start [get_property $endpoint slack_max]
+  set added 0
+  while { $added < $limit } {
+    set before [get_property $endpoint slack_max]
+    lassign [eco_skew_insert $clock_input] buffer net feed
+    lassign [eco_skew_figures $endpoint [list $clock] ""] after launch hold clock_latest
+    if { !($after > $before && $launch >= $margin && $hold >= 0 && $clock_latest <= $latest) } {
+      eco_skew_remove $clock_input $buffer $net $feed
+      puts "ECO: register [get_full_name $cell] not delayed further, [format %.1f $before] to [format %.1f $after] ps\
+        would leave launch [format %.1f $launch] ps, hold [format %.1f $hold] ps, clock [format %.1f $clock_latest]\
+        of [format %.1f $latest] ps"
+      break
+    }
+    incr added
+    if { $after >= $margin } {
+      break
+    }
+  }
+  set slack [get_property $endpoint slack_max]
+  puts "ECO: register [get_full_name $cell] delayed by $added buffers, endpoint [format %.1f $start] to\
+    [format %.1f $slack] ps, clock at [format %.1f [get_property $clock arrival_max_rise]] of [format %.1f $latest] ps"
+  return $added
+}
+
 proc eco_skew_edit {} {
   set block [ord::get_db_block]
   set margin [expr { [info exists ::env(ECO_SKEW_MARGIN)] ? $::env(ECO_SKEW_MARGIN) : 10 }]
+  set limit [expr { [info exists ::env(ECO_SKEW_BUFFERS)] ? $::env(ECO_SKEW_BUFFERS) : 3 }]
   lassign [eco_port_clock_pins] top ports
   set port_cells [lmap pin $ports { get_full_name [get_cells -of_objects $pin] }]
   set latest [tcl::mathfunc::max {*}[lmap pin $top { get_property $pin arrival_max_rise }]]
-  set drivers {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    set clock [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
-    if { [llength $clock] != 1 } {
-      continue
-    }
-    set inst [eco_clock_driver $clock]
-    if { ![dict exists $drivers [$inst getName]] } {
-      dict set drivers [$inst getName] $endpoint
-    }
-  }
+  set register_latest [expr { $latest + ([info exists ::env(ECO_SKEW_LATE)] ? $::env(ECO_SKEW_LATE) : 0) }]
+  set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+  set tried {}
   set added 0
-  dict for { name endpoint } $drivers {
-    set inst [$block findInst $name]
-    set clocks [eco_group_pins $inst]
-    if { [llength $clocks] == 0 } {
-      puts "ECO: capture group $name drives more than register clock pins, left as it is"
+  foreach endpoint $endpoints {
+    if { [get_property $endpoint slack_max] >= 0 } {
       continue
     }
-    set cells [lmap pin $clocks { get_cells -of_objects $pin }]
-    if { [llength [lmap cell $cells { expr { [get_full_name $cell] in $port_cells ? 1 : [continue] } }]] > 0 } {
-      puts "ECO: capture group $name holds port registers, left as it is"
+    set cell [get_cells -of_objects $endpoint]
+    set clock [get_pins -of_objects $cell -filter "name == CLK"]
+    if { [llength $clock] != 1 || ![string match SDFH* [get_property $cell ref_name]] } {
       continue
     }
-    set outputs [get_pins -of_objects $cells -filter "direction == output"]
-    set inputs [get_pins -of_objects $cells -filter "direction == input && name != CLK"]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      set inputs [concat $inputs [get_pins [list $name/ENA $name/SE]]]
+    if { [get_full_name $cell] in $port_cells } {
+      puts "ECO: [get_full_name $cell] is a port register, left as it is"
+      continue
     }
-    set before [get_property $endpoint slack_max]
-
-    # The buffer goes in, and the group is timed again.
-    set clock_input [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
-    lassign [$clock_input getAvgXY] found x y
-    set index 0
-    while { [$block findInst clock_skew_$index] ne "NULL" } {
-      incr index
+    set name [[eco_clock_driver $clock] getName]
+    if { $name ni $tried } {
+      lappend tried $name
+      incr added [eco_skew_group $name $endpoint $margin $latest]
     }
-    set buffer_name clock_skew_$index
-    set buffer [odb::dbInst_create $block $::clock_delay_master $buffer_name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set feed [$clock_input getNet]
-    set net [odb::dbNet_create $block ${buffer_name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    $clock_input disconnect
-    $clock_input connect $net
-    [$buffer findITerm Y] connect $net
-
-    set after [get_property $endpoint slack_max]
-    set launch [eco_pin_slack $outputs max]
-    set hold [eco_pin_slack $inputs min]
-    set group_latest [tcl::mathfunc::max {*}[lmap pin $clocks { get_property $pin arrival_max_rise }]]
-    set line "endpoint [get_full_name $endpoint] [format %.1f $before] to [format %.1f $after] ps,\
-      launch [format %.1f $launch] ps, hold [format %.1f $hold] ps, latest clock [format %.1f $group_latest]\
-      of [format %.1f $latest] ps"
-    if { $after > $before && $launch >= $margin && $hold >= 0 && $group_latest <= $latest } {
-      incr added
-      puts "ECO: capture group $name delayed by $buffer_name, $line"
-    } else {
-      $clock_input disconnect
-      $clock_input connect $feed
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      puts "ECO: capture group $name not delayed, $line"
+    if { [get_property $endpoint slack_max] < 0 } {
+      incr added [eco_skew_register $endpoint $margin $register_latest $limit]
     }
   }
   return $added

@@ -4,9 +4,9 @@
 # the hold endpoints under ECO_HOLD_MARGIN (ps, 12 unless given) at any
 # corner, routes the changed nets again and times the result, in up to
 # ECO_ROUNDS rounds (3 unless given). A level's ECO_CLOCK_TCL adds its own
-# clock figures and edits (the top's port register window). The last round
-# that added no router violation becomes the variant's 5_route, and ORFS
-# finishes the variant from there.
+# clock figures and edits (the top's port register window). Of the rounds
+# that added no router violation, the best (flow/lib/eco.tcl, proc better)
+# becomes the variant's 5_route, and ORFS finishes the variant from there.
 # The variant has no earlier stages, so finish is told to take 5_route as it
 # stands (-o), or ORFS would rebuild the variant from synthesis. Because -o
 # also hides that 5_route is newer than the old 6_* results, those go first.

@@ -89,6 +89,30 @@ proc violations { report } {
   return $keys
 }
 
+# A round is kept over the best so far if it has no more slew and
+# capacitance violations, a port register window within the specification's
+# 25 ps or no wider than the best's, hold at 0 or above (or no worse than the
+# best's), and a larger worst setup slack, or the same with a smaller total. Sizing in a
+# later round can lose what an earlier one gained (the fifth layout's rounds
+# gave -14.2, -11.5 and -14.0 ps).
+proc better { candidate best } {
+  if { [dict get $candidate slews] + [dict get $candidate caps] > [dict get $best slews] + [dict get $best caps] } {
+    return 0
+  }
+  if { [dict exists $candidate window] && [dict exists $best window]
+       && [dict get $candidate window] > max([dict get $best window], 25.0) } {
+    return 0
+  }
+  set hold [dict get $candidate hold_wns]
+  if { $hold < 0 && $hold < [dict get $best hold_wns] } {
+    return 0
+  }
+  set setup [dict get $candidate setup_wns]
+  set best_setup [dict get $best setup_wns]
+  return [expr { $setup > $best_setup || ($setup == $best_setup
+    && [dict get $candidate setup_tns] > [dict get $best setup_tns]) }]
+}
+
 # INPUT
 # The base variant's routed database and SDC, copied in as 5_route_base, and
 # its router report, whose violations the stage inherits and is not judged on
@@ -212,13 +236,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     file copy -force $results/5_route_base.sdc $results/5_route-failed.sdc
     break
   }
-  set best $current
-  set best_db $current_db
-  set best_label $label
+  if { [better $current $best] } {
+    set best $current
+    set best_db $current_db
+    set best_label $label
+  }
 }
 
 # OUTPUT
-# The last round that did not fail becomes 5_route, and the stage fails only
+# The best round that did not fail becomes 5_route, and the stage fails only
 # if the first round did. The figures of the base and of that round go to a
 # file that the choice of the variant for sign-off reads.
 file copy -force $results/$best_db $results/5_route.odb
@@ -230,8 +256,8 @@ foreach { name figures } [list base $base eco $best] {
 close $out
 puts "ECO: 5_route is $best_db, [expr { [clock seconds] - $start }] s"
 if { $failed ne "" } {
-  if { $best_label eq "base" } {
+  if { [string match "round 1:*" $failed] } {
     error "ECO: $failed"
   }
-  puts "ECO: $failed, so 5_route is the round before"
+  puts "ECO: $failed, so 5_route is the best round before it"
 }
