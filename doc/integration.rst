@@ -441,8 +441,10 @@ Open items
 The design is not signed off. In the make signoff run at 409689d, on the
 RTL of ee771f0, the slice signed off, and the top failed one check, setup
 at SS, by 14.0 ps on two edge generator endpoints after its ECO stage
-(runs/signoff-409689d.rst, signoff/pending). The figures of the hand-off views below
-are of release 1.0's layout and the earlier RTL. What else is open or
+(runs/signoff-409689d.rst, signoff/pending). The ECO stage of 9ff8f6e,
+which also delays a failing register's own clock, reached -3.1 ps after its first
+round in a run that was stopped there (runs/signoff-9ff8f6e.rst). The
+figures of the hand-off views below are of release 1.0's layout and the earlier RTL. What else is open or
 estimated:
 
 - Figures on SRAM paths rest on the SRAMs' typical-only Liberty with a 10%

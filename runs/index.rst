@@ -528,6 +528,28 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 router violations
      - 9,292 um2
      - signoff-409689d.rst
+   * - signoff-9ff8f6e (slice)
+     - 9ff8f6e
+     - bbe_slice
+     - make signoff from a fresh clone (NUM_CORES=14), second attempt: SIGNOFF PASS (28 checks with the lock compared), the same figures as at 409689d
+     - +20.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 beyond the stock markers
+     - 1,561 um2
+     - signoff-9ff8f6e.rst
+   * - signoff-9ff8f6e (top)
+     - 9ff8f6e
+     - bbe
+     - the same run: the routed base equals 409689d's; ECO round 1 with register clock delay -3.1 routed (TNS -11.4, hold +11.5 at FF); stopped in round 2 on a machine about half as fast; the first attempt ended with its machine in the same round
+     - -33.0 (base)
+     - -568.8
+     - +1.7 (FF)
+     - 0
+     - 0 router violations
+     - 9,543 um2 (base, the flow's figure)
+     - signoff-9ff8f6e.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

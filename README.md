@@ -14,14 +14,20 @@ hardened block `bbe_slice` own eight pixel columns each.
 The design is not signed off. The RTL of ee771f0 takes the first trapezoid
 beat after a core reset in the first cycle after the reset, and stores no
 trapezoid that covers nothing, so such a trapezoid costs no row time
-(runs/reset_and_empty.rst). The latest `make signoff NUM_CORES=14`, at
-409689d, ran straight through from a clean checkout, with the lock compared
-on both levels and nothing done by hand (runs/signoff-409689d.rst). It gave
-SIGNOFF PASS for the slice (28 checks) and SIGNOFF FAIL for the top: of its
+(runs/reset_and_empty.rst). The latest `make signoff NUM_CORES=14` that
+reached its end, at 409689d, ran straight through from a clean checkout,
+with the lock compared on both levels and nothing done by hand
+(runs/signoff-409689d.rst). It gave SIGNOFF PASS for the slice (28 checks) and SIGNOFF FAIL for the top: of its
 30 checks that apply 29 passed and one failed: setup, -14.0 ps at SS on two
 endpoints of the edge generator (14.9 ps in all), after the ECO stage's
 three rounds. The own checks passed but the flat timing at SS, which shows
-the same miss. Both misses stand in signoff/pending.
+the same miss. Both misses stand in signoff/pending. Commit 9ff8f6e lets
+the ECO stage delay a failing register's own clock where its clock group has
+no room, and keeps the stage's best round. Two straight runs of it did not
+reach sign-off: the first ended with its machine and the second, on a
+machine about half as fast, was stopped after the ECO stage's first round,
+which gave -3.1 ps routed against -14.2 ps at 409689d; before the ECO
+stage both equal the run at 409689d (runs/signoff-9ff8f6e.rst).
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
@@ -99,8 +105,10 @@ every process under it by that id. NUM_CORES sets the threads of every step
 (4 unless given). The run at 409689d (runs/signoff-409689d.rst) used
 `make signoff NUM_CORES=14` on 15 cores and 47 GB: 39 minutes to the slice's
 sign-off and the top's synthesis, 1 h 58 min to the top's routed database
-and 4 h 6 min in all. The flow runs OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this
-project's floorplan, pin, power-grid, scan and clock scripts in `flow/`.
+and 4 h 6 min in all. On 15 cores at 2.0 GHz the second run at 9ff8f6e
+took 3 h 55 min to the top's routed database. The flow runs
+OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this project's
+floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
 ## Tools
 
