@@ -128,6 +128,13 @@ proc stronger_cells { lib_cell } {
   return [lmap pair [lsort -integer -index 1 [lsort -index 0 $pairs]] { lindex $pair 0 }]
 }
 
+# The input's SPEF on every net that it names, at every corner
+proc annotate_input {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+  }
+}
+
 # INPUT
 # Extraction in this session would leave wires that the detailed router
 # reads as broken (DRT-0206 on nets that were not touched), so the edits are
@@ -135,9 +142,7 @@ proc stronger_cells { lib_cell } {
 set start [clock seconds]
 load_design $::env(ECO_INPUT) 5_route_base.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-}
+annotate_input
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -226,6 +231,12 @@ set step [clock seconds]
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,split" -verbose
 }
+
+# repair_timing leaves the nets of every move that it tried and took back
+# without parasitics, so their paths read faster than they are. A round that
+# routed at -0.9 ps read +0.3 ps here with no cell changed, and the rounds
+# stopped. The SPEF is read again before any figure is judged.
+annotate_input
 lassign [count_changes] added swapped resized
 puts "ECO: setup repair, $added cells added, $swapped swapped and $resized resized so far,\
   [expr { [clock seconds] - $step }] s"
@@ -242,7 +253,11 @@ if { [sta::worst_slack -max] < 0 && [env_var_exists_and_non_empty ECO_CLOCK_TCL]
 }
 
 # HOLD
+# Clock edits split nets that the SPEF names, so it is read again first.
 set step [clock seconds]
+if { $clock_edits > 0 } {
+  annotate_input
+}
 if { $::env(ECO_HOLD_UNDER) > 0 || $clock_edits > 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
@@ -250,8 +265,9 @@ lassign [count_changes] added swapped resized
 puts "ECO: hold repair, $added cells added, $swapped swapped and $resized resized so far,\
   [expr { [clock seconds] - $step }] s"
 
-# The nets that the repairs made or changed have no parasitics until the
-# corner sessions extract them, so these figures are optimistic.
+# The nets that the repairs made have no parasitics until the corner
+# sessions extract them, so these figures are optimistic.
+annotate_input
 puts [format "ECO edited, changed nets without parasitics: setup WNS %.1f TNS %.1f  hold WNS %.1f ps  %d slew violations" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
   [sta::max_slew_violation_count]]
