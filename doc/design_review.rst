@@ -121,7 +121,9 @@ its own checks read the layouts that it built.
      - closed: the clock-tree check reads 557.7 ps at SS against 600 ps,
        with skew 64.5 ps at SS and 55.8 ps at FF (own checks 76411ed and
        release-1.0). The flat skew exceeds the plan's 80 ps budget at
-       neither corner.
+       neither corner there. On eco10, a scratch ECO database of e8a4ffb
+       (runs/eco-e8a4ffb.rst), it reads 85.9 ps at SS, over that budget
+       and within the specification's 100 ps.
    * - DR-11
      - Port registers outside sign-off's clock window
      - ``trap_`` registers at the corner and ``cov_`` registers 450 um east

@@ -443,7 +443,10 @@ RTL of ee771f0, the slice signed off, and the top failed one check, setup
 at SS, by 14.0 ps on two edge generator endpoints after its ECO stage
 (runs/signoff-409689d.rst, signoff/pending). The ECO stage of 9ff8f6e,
 which also delays a failing register's own clock, reached -3.1 ps after its first
-round in a run that was stopped there (runs/signoff-9ff8f6e.rst). The
+round in a run that was stopped there (runs/signoff-9ff8f6e.rst).
+Continued outside that run, it stopped at -0.9 ps, and one round of
+e8a4ffb on that database met setup (runs/eco-e8a4ffb.rst). No straight run
+of e8a4ffb has been made. The
 figures of the hand-off views below are of release 1.0's layout and the earlier RTL. What else is open or
 estimated:
 

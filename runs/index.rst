@@ -550,6 +550,39 @@ the standard-cell area over the core (utilization), macros aside.
      - 0 router violations
      - 9,543 um2 (base, the flow's figure)
      - signoff-9ff8f6e.rst
+   * - eco9
+     - 9ff8f6e
+     - bbe
+     - ECO stage continued by hand from signoff-9ff8f6e's routed first round: one round (7 hold buffers) routed, the next changed no cell; its sign-off run SIGNOFF OPEN, open only on setup
+     - -0.9
+     - -0.9
+     - +12.1 (FF)
+     - 0
+     - 0 router violations
+     - 9,291 um2 (sign-off's figure)
+     - eco-e8a4ffb.rst
+   * - eco10
+     - e8a4ffb
+     - bbe
+     - one ECO round on eco9's result: a capture group delayed, routed; round 2 ended by the kernel for memory; its sign-off run ECO10_INDEX
+     - +0.2
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 router violations
+     - ECO10_AREA
+     - eco-e8a4ffb.rst
+   * - eco11
+     - e8a4ffb
+     - bbe
+     - the first round's edits on signoff-9ff8f6e's routed base (70 cells added, 7 clock delay buffers), ECO11_INDEX
+     - ECO11_WNS
+     - ECO11_TNS
+     - ECO11_HOLD
+     - 0
+     - ECO11_DRC
+     - 
+     - eco-e8a4ffb.rst
    * - top-place-1-dp-fail
      - 5ac4255
      - bbe

@@ -27,7 +27,13 @@ no room, and keeps the stage's best round. Two straight runs of it did not
 reach sign-off: the first ended with its machine and the second, on a
 machine about half as fast, was stopped after the ECO stage's first round,
 which gave -3.1 ps routed against -14.2 ps at 409689d; before the ECO
-stage both equal the run at 409689d (runs/signoff-9ff8f6e.rst).
+stage both equal the run at 409689d (runs/signoff-9ff8f6e.rst). Continued
+outside `make signoff` from that round, the ECO stage of 9ff8f6e stopped at
+-0.9 ps, because its edit session read the path as met once repair_timing
+had dropped parasitics. Commit e8a4ffb reads the SPEF again there, and one
+round of it on that database met setup (+0.2 ps routed). That database
+chains rounds of two commits, so no `make signoff` rebuilds it, and a
+straight run of e8a4ffb has not been made (runs/eco-e8a4ffb.rst).
 
 Release 1.0 (c0f3c9a) was laid out from the RTL before that change. Its
 `make signoff` run (runs/release-1.0.rst) was interrupted, continued by hand
@@ -106,7 +112,8 @@ every process under it by that id. NUM_CORES sets the threads of every step
 `make signoff NUM_CORES=14` on 15 cores and 47 GB: 39 minutes to the slice's
 sign-off and the top's synthesis, 1 h 58 min to the top's routed database
 and 4 h 6 min in all. On 15 cores at 2.0 GHz the second run at 9ff8f6e
-took 3 h 55 min to the top's routed database. The flow runs
+took 3 h 55 min to the top's routed database, and a whole run there is
+expected to take about 8 h. The flow runs
 OpenROAD-flow-scripts underneath, from `$FLOW_HOME`, with this project's
 floorplan, pin, power-grid, scan and clock scripts in `flow/`.
 
