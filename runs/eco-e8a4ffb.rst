@@ -3,13 +3,13 @@ ECO stage after the run at 9ff8f6e, and e8a4ffb
 
 The second ``make signoff`` at 9ff8f6e (runs/signoff-9ff8f6e.rst) was
 stopped in the ECO stage's second round. Its build folder was kept, and the
-ECO stage was continued from its routed first round in three scratch runs,
-none of them a ``make signoff`` run. The first (eco9) ran the ECO code of
+ECO stage was run again on it in three scratch runs, none of them a ``make
+signoff`` run. The first (eco9) ran the ECO code of
 9ff8f6e and stopped at -0.9 ps. Its cause is in the edit session, and
 e8a4ffb mends it. The second (eco10) ran e8a4ffb on eco9's result and met
-setup. The third (eco11) ran e8a4ffb's edits on the routed base of the run
-at 9ff8f6e. Every run used 14 threads and the scripts of the commit named,
-started by hand on a copy of that build folder.
+setup. The third (eco11) ran e8a4ffb's first round on the routed base of
+the run at 9ff8f6e. Every ECO session used 14 threads and the scripts of
+the commit named, and was started by hand on a copy of that build folder.
 
 Cause
 -----
@@ -61,8 +61,8 @@ detailed routing, while a sign-off run ran beside it, so the stage kept the
 first round. That round was finished (fill, extraction, GDS) as its own
 variant and given to the sign-off command.
 
-eco11 ran e8a4ffb's edit session once on the routed base of the run at
-9ff8f6e, the input of that run's first round. Sizing made the same changes
+eco11 ran e8a4ffb's edit session on the routed base of the run at
+9ff8f6e, the input of that run's first round, then routed and timed it. Sizing made the same changes
 as the stopped run's first round. With the SPEF read again, the skew edit
 saw edges[56] at -11.8 ps instead of -6.6 ps and delayed two more capture
 groups (clone71 and clone72, whose endpoints the stopped run's first round
@@ -71,17 +71,28 @@ left at -2.5 ps)::
     ECO: setup by clock skew, 7 delay buffers put in
     ECO: 70 cells added, 2 removed, 150 swapped, 27 resized, 9 moved, 217 nets to route again (14 clock nets), 9 s
 
-ECO11_ROUTED
+Its routing stopped once on DRT-1231 at bc_pair_edges[159]/D, as in both
+runs at 9ff8f6e, and passed when that pin's net and the net of the second
+pin from those runs (waiting_valid/SI) were routed again as well. It was
+then timed by the stage's corner sessions::
+
+    ss setup_wns -2.9037883325100626 setup_tns -4.4431125623036785 hold_wns 26.684099481187573 hold_tns 0.0 under 0 slews 0 worst_slew 0 caps 0 window 24.120674648401916
+    ff setup_wns 178.4176702403416 setup_tns 0.0 hold_wns 11.514927946091733 hold_tns 0.0 under 7 slews 0 worst_slew 0 caps 0 window 24.85960917580087
+
+The worst endpoints are candidates[219] of scanner bank 0 (-2.9 ps), which
+eco9's round took by sizing (a threshold voltage swap and a pin swap),
+and edges[52] (-0.9 ps), which eco10 took by delaying clone29. That
+e8a4ffb's second round closes the run from here is expected, not shown.
 
 ============================== ============ ============ ============
 figure                         eco9         eco10        eco11
 ============================== ============ ============ ============
 ECO code                       9ff8f6e      e8a4ffb      e8a4ffb
 input                          -3.1 ps      -0.9 ps      -33.0 ps
-setup WNS at SS, routed        -0.9 ps      +0.2 ps      ECO11_WNS
-hold WNS at FF, routed         +12.1 ps     +11.5 ps     ECO11_HOLD
-port registers                 24.8 ps      24.9 ps      ECO11_WINDOW
-sign-off verdict               OPEN         see below     not run
+setup WNS at SS, routed        -0.9 ps      +0.2 ps      -2.9 ps
+hold WNS at FF, routed         +12.1 ps     +11.5 ps     +11.5 ps
+port registers                 24.8 ps      24.9 ps      24.9 ps
+sign-off verdict               OPEN         two runs     not run
 ============================== ============ ============ ============
 
 Sign-off
@@ -141,7 +152,9 @@ commits. eco9 is what the stopped run would have given: its first round
 made the same edits as that run's second round, from the same database.
 The straight run of e8a4ffb was not made. At the pace of the machine that
 ran the second attempt at 9ff8f6e it takes about 8 h, longer than a
-working session, and about 4 h on a machine at 409689d's pace.
+working session: that run needed 6 h 1 min to its first round's timing,
+and a second round, the finish, the top's sign-off run and the own checks
+add about 2 h there. On a machine at 409689d's pace it takes about 4 h.
 
 Open
 ----

@@ -564,23 +564,23 @@ the standard-cell area over the core (utilization), macros aside.
    * - eco10
      - e8a4ffb
      - bbe
-     - one ECO round on eco9's result: a capture group delayed, routed; round 2 ended by the kernel for memory; its sign-off run ECO10_INDEX
+     - one ECO round on eco9's result: a capture group delayed, routed; round 2 ended by the kernel for memory; its full sign-off run failed only slack (on the stale pending row), levels and record (no slice run in the scratch folder), and those four passed in a rerun; every own check passed
      - +0.2
      - 0
      - +11.5 (FF)
      - 0
      - 0 router violations
-     - ECO10_AREA
+     - 9,291 um2 (sign-off's figure)
      - eco-e8a4ffb.rst
    * - eco11
      - e8a4ffb
      - bbe
-     - the first round's edits on signoff-9ff8f6e's routed base (70 cells added, 7 clock delay buffers), ECO11_INDEX
-     - ECO11_WNS
-     - ECO11_TNS
-     - ECO11_HOLD
+     - the first round's edits on signoff-9ff8f6e's routed base (70 cells added, 7 clock delay buffers), routed once DRT-1231 nets were drawn again, timed; not finished or signed off
+     - -2.9
+     - -4.4
+     - +11.5 (FF)
      - 0
-     - ECO11_DRC
+     - 0 router violations
      - 
      - eco-e8a4ffb.rst
    * - top-place-1-dp-fail
