@@ -173,6 +173,44 @@ beat matched the original. top-mutants-3 set aside slice 0's
 ``strobe_delay`` stuck at 1, which opens the same gate in every cycle,
 without a proof.
 
+Feeder idle with pairing alone
+------------------------------
+
+A one-line fault outside the command's draw passed every bench test: in
+bbe_feeder, ``|| !pairing_busy`` in place of ``&& !pairing_busy`` in the
+register ``feeder_idle``. The feeder then reports idle whenever the pairing
+stage is idle, so STATUS.BUSY reads 0 while the loader holds trapezoids of a
+tile whose end beat has not come, once no row is in flight and no beat is
+unsent. The bench never read BUSY in that state. It only waited for BUSY to
+fall, which the fault makes come sooner, not later.
+
+backpressure now ends with two tiles sent after the engine is idle, each with
+one beat held back: the second trapezoid in the first tile and the end beat in
+the second. Before sending the held beat the bench waits until every earlier
+beat has been taken, then 100 clk_core and 4 clk_cfg cycles, and reads
+STATUS with BUSY expected at 1. Both tiles are then finished and checked
+beat by beat like the rest.
+
+We ran the bench under Verilator (the ``make bench-reset-bad`` command line)
+with ``+test=backpressure +seed=3`` on the RTL of the commit that adds the test and on a
+copy with the fault in line 233 of bbe_feeder.sv:
+
+::
+
+    RTL
+    test backpressure: 183 beats taken, 1920 beats checked, ... 0 errors
+    BENCH PASS
+    copy with the fault
+    ERROR at 5323.217 ns: register a reads 00000004, expected 00000001 under mask 00000001
+    ERROR at 5903.217 ns: register a reads 00000004, expected 00000001 under mask 00000001
+    BENCH FAIL test backpressure
+
+Each of the two reads fails on the faulty copy. The new reads cover the
+loader's term of ``feeder_idle`` alone. States in which only a full pair, the
+scanner or the edge generator keeps the feeder busy while the pairing stage is
+idle are not read by the bench, and we have not shown whether a port can hold
+the engine in one of them long enough for a STATUS read.
+
 Not checked
 -----------
 

@@ -113,8 +113,10 @@ class Case:
     def gap(self, cycles):
         self.command(OP_GAP, cycles)
 
-    def tile(self, traps, stripe_end=False, commit_at=None):
-        """Sends a tile; commit_at puts a commit on the port before that beat (or after the tile end)."""
+    def tile(self, traps, stripe_end=False, commit_at=None, busy_at=None):
+        """Sends a tile; commit_at puts a commit on the port before that beat (or after the tile end).
+
+        busy_at holds that beat back until STATUS has shown BUSY for the beats before it."""
         beats = traps + [tile_end(stripe_end)]
         if commit_at is not None:
             # The tile is rasterized with this commit, so the model applies it ahead of every beat.
@@ -123,6 +125,8 @@ class Case:
         for index, data in enumerate(beats):
             if index == commit_at:
                 self.commit_port()
+            if index == busy_at:
+                self.held()
             self.beat(data)
         if commit_at == len(beats):
             self.commit_port()
@@ -196,6 +200,13 @@ class Case:
         self.drained()
         self.command(OP_WAIT_IDLE)
         self.cycles += 400
+
+    def held(self):
+        """Reads BUSY at 1 once every beat so far has been taken and its state has reached STATUS."""
+        self.command(OP_WAIT_TRAP)
+        self.wait_core(100)
+        self.wait_cfg(4)
+        self.read_expect(STATUS, BUSY, BUSY)
 
     def settle(self):
         """Lets the status of every beat so far reach the configuration side.
@@ -587,6 +598,13 @@ def backpressure():
         case.tile(case.random_tile(12, 2, rows=(1, 30)), stripe_end=number == 2)
     case.idle()
     case.read(STATUS, STATUS_ALL)
+
+    # A tile whose end beat has not come keeps BUSY at 1 with no row in flight, after its first
+    # trapezoid and after its last.
+    for held in (1, 12):
+        case.tile(case.random_tile(12, 2, rows=(1, 30)), stripe_end=True, busy_at=held)
+        case.idle()
+        case.read(STATUS, STATUS_ALL)
     return case
 
 
